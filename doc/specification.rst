@@ -1,0 +1,417 @@
+Tanager-DCMP specification
+==========================
+
+Tanager-DCMP is the asset decompression engine of a console GPU. It
+decodes up to eight compressed streams at once and writes the decoded
+bytes to GPU memory. Software queues descriptors over APB, the engine
+reads each compressed stream over a 256-bit AXI4 read master, decodes it
+in one of eight slices, writes the output over a 512-bit AXI4 write master
+and posts a completion entry.
+
+The engine is built in ASAP7 as two levels: ``dcmp_slice``, a hardened
+partition placed eight times (``u_slice0`` to ``u_slice7``), and
+``dcmp_top``, which holds the shared logic on a spine between the slices.
+Ports and registers are given in the interface document (Tanager-DCMP
+interface).
+
+Clocks, modes and resets
+------------------------
+
+===== ======= =============================== ============================================
+clock port    period                          domain
+===== ======= =============================== ============================================
+core  ``clk``  1.176 ns (850 MHz)             slices, dispatch, AXI masters, MBIST
+APB   ``pclk`` 10 ns, asynchronous to ``clk`` APB registers, descriptor write side,
+                                              completion read side
+TAP   ``tck``  20 ns, asynchronous            test access port
+===== ======= =============================== ============================================
+
+The engine has two modes. In ``func`` the clocks run as above. In
+``shift`` every clock runs at 10 ns from the tester and ``scan_en`` is
+held at 1. Each scan chain stays within one clock, so no lockup latch is
+needed.
+
+Each domain has its own reset: ``rst_n`` for ``clk``, ``presetn`` for
+``pclk`` and ``trst_n`` for ``tck``. Functional flops use synchronous
+resets, because ASAP7 has no scan flop with an asynchronous reset. A reset
+is asserted asynchronously and released through a synchronizer in the
+top. Each cross-domain reset synchronizer is followed by two plain flops
+in the destination clock, and only their output is used, so that a reset
+coming from another domain is asserted synchronously wherever the
+destination domain keeps running.
+
+``rst_n`` and ``presetn`` are each synchronized into both ``clk`` and
+``pclk``. Both sides of the descriptor and completion queues are held in
+reset while either reset is asserted and are released together, so a
+reset of either domain empties both queues.
+
+============ =================================================================
+reset alone  effect
+============ =================================================================
+``rst_n``    Every slice, the dispatcher and both AXI masters return to idle.
+             Streams in progress are lost without a completion entry. Both
+             queues are emptied. ``irq`` falls. APB registers keep their
+             values, and ``PUSH`` and ``POP`` answer PSLVERR until the
+             reset has been released into both domains. The AXI ports
+             drive ``arvalid``, ``awvalid``, ``wvalid`` low and ``rready``,
+             ``bready`` low during reset.
+``presetn``  APB registers return to their reset values and both queues
+             are emptied. Slices keep decoding the streams already
+             dispatched, and their completion entries are dropped, because
+             the completion queue is held in reset. Dispatch stops while
+             the queue is held. ``irq`` is low.
+``trst_n``   The TAP controller, instruction register and MBIST request
+             return to their reset state without a ``tck`` edge. A running
+             MBIST is withdrawn and the slices return to idle.
+============ =================================================================
+
+No port accepts a transfer while the logic behind it is in reset.
+
+The ``trst_n`` input resets the TAP's asynchronous-reset registers
+directly, without a release synchronizer, so that the first ``tck`` edge
+after ``trst_n`` rises is acted on. TMS must be high while ``trst_n``
+rises, as IEEE 1149.1 requires. The MBIST request register is in the
+``tck`` domain with the same asynchronous reset, and these registers stay
+out of the scan chains.
+
+Clock gates are ASAP7 ICGs behind a wrapper whose test enable is
+``scan_en``. The wrapper ORs its domain's reset into the enable, so gated
+registers see an edge during reset.
+
+Stream format
+-------------
+
+A compressed stream is a sequence of 16-byte words, little-endian. It
+holds a stream header, the two frequency tables and then the lanes'
+sub-streams interleaved word by word.
+
+Stream header
+~~~~~~~~~~~~~
+
+Word 0 is the stream header.
+
+======= ===== ===============================================================
+bytes   field value
+======= ===== ===============================================================
+0 to 3  magic 0x504D_4344 (the ASCII characters ``DCMP``)
+4       lanes lane count the stream was encoded for; must equal ``LANES``
+5 to 7        zero
+8 to 11 size  output length in bytes, at least 1 (0 gives code 1)
+12 to 15      zero
+======= ===== ===============================================================
+
+A wrong magic or lane count ends the stream with code 1. An output length
+above the descriptor's output limit ends it with code 9 before any output
+is written. Bytes shown as zero are not checked.
+
+Frequency tables
+~~~~~~~~~~~~~~~~
+
+Words 1 to 64 hold the literal and token frequency tables, interleaved
+entry by entry. Entry *i* (0 to 255) of both tables takes bytes
+4(*i* mod 4) to 4(*i* mod 4)+3 of word 1 + *i* div 4: the literal frequency
+of byte value *i* as a 16-bit number, then the token frequency of *i*.
+Each table sums to exactly 512, so every entry is at most 512. A table
+that does not sum to 512 ends the stream with code 2.
+
+The slice expands each table into 512 slots. Slot *s* of an alphabet
+belongs to the symbol whose cumulative range [cum, cum + freq) holds *s*,
+where cum is the sum of the frequencies of all smaller byte values. A slot
+is a 32-bit entry:
+
+====== ==================================
+bits   field
+====== ==================================
+7:0    symbol
+17:8   frequency (1 to 512)
+26:18  cumulative start (0 to 511)
+31:27  zero
+====== ==================================
+
+A decode table holds slot 2\ *w* in bits 31:0 and slot 2\ *w*\ +1 in bits
+63:32 of its word *w*. The same image is written into the table of that
+alphabet in every lane. The builder writes one word of each alphabet per
+cycle while the entries allow it, so all four tables are built in about
+256 cycles.
+
+Symbols, lanes and states
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The payload is a sequence of blocks, and each block is a sequence of
+symbols: first all its token symbols, then all its literal symbols. Token
+symbols are decoded with the token table and literal symbols with the
+literal table.
+
+Symbols are numbered *n* = 0, 1, 2, ... over the whole stream, across
+blocks. Symbol *n* is decoded by lane *n* mod ``LANES`` with its state
+(*n* div ``LANES``) mod 4. The symbols *t* ``LANES`` to *t* ``LANES`` +
+``LANES`` - 1 form decode step *t*. A lane with no symbol in the last step
+idles in it.
+
+rANS coding
+~~~~~~~~~~~
+
+Every state is 32 bits wide and lies in [2\ :sup:`23`, 2\ :sup:`31`)
+between symbols (L = 2\ :sup:`23`). One symbol is decoded from state *x*
+as follows:
+
+#. slot = *x* mod 512, and the table gives symbol, freq and cum of that slot
+#. *x* = freq (*x* div 512) + slot - cum
+#. while *x* < 2\ :sup:`23`: *x* = 256 *x* + the next byte of the lane's
+   sub-stream
+
+Each symbol takes 0, 1 or 2 renormalization bytes. The encoder starts
+every state at 2\ :sup:`23`, encodes the symbols in reverse order and
+writes its final states as the decoder's initial states. After the last
+symbol every state of every lane must equal 2\ :sup:`23`, or the stream
+ends with code 6.
+
+Blocks
+~~~~~~
+
+A block header is 4 raw bytes:
+
+===== ================================================================
+byte  field
+===== ================================================================
+0     token symbol count, 1 to 64
+1, 2  literal symbol count, a 16-bit number
+3     bit 0: last block; bits 7:1 zero
+===== ================================================================
+
+A token count of 0 or above 64 ends the stream with code 3. Every block
+but the last holds at least 16 symbols, or the stream ends with code 3.
+
+The token symbols of a block are the raw bytes of LZ4 sequences, and each
+block holds whole sequences. A sequence is a token byte (literal count in
+bits 7:4, match length code in bits 3:0), extension bytes for a literal
+count of 15, a 16-bit offset, and extension bytes for a match length code
+of 15. An extension adds each byte to the count and stops after the
+first byte below 255. A match is the length code plus 4 bytes long. The
+literals of a sequence are the next literal symbols of the block.
+
+The last sequence of any block may be literal-only: when the token bytes
+of a block end right after a literal count, that sequence has no offset,
+and its match length code must be 0. Token bytes that end anywhere else
+inside a sequence, or a literal-only sequence with a nonzero match code,
+end the stream with code 3. The literal counts of a block must sum to its
+literal symbol count, or the stream ends with code 4. So any data, also
+data without a single repeat, has an encoding.
+
+An offset counts back from the next output byte. Valid offsets are 1 to
+8192 and reach no further back than the first output byte, otherwise the
+stream ends with code 5. A match whose offset is shorter than its length
+overlaps its own output and repeats it. The decoded length must equal the
+header's output length (code 10 otherwise).
+
+Lane sub-streams
+~~~~~~~~~~~~~~~~
+
+Each lane reads its own byte sub-stream, in this order:
+
+#. its four initial states, 4 bytes each, little-endian, state 0 first
+#. in lane 0 only, the header of block 0
+#. for each step *t*: in lane 0 only, when step *t* holds the first
+   symbol of a block *k* that is not the last, the header of block *k* + 1;
+   then the renormalization bytes of the lane's symbol in step *t*, if any,
+   the more significant byte first
+
+So the header of the next block is known several steps before that block
+starts, and every table read knows its alphabet from counters.
+
+The sub-streams are cut into 16-byte words, and the words follow the stream
+header and tables in the order in which the decoder requests them. A
+lane's level is 16 times the words it has requested minus the bytes it has
+consumed. Before step 0 each lane in turn requests three words, lane 0
+first. After every step but the last, each lane in turn, lane 0 first,
+requests one word if its level is below 32. Each arriving word goes to the
+oldest open request. The encoder applies the same rule and fills the
+unused end of each lane's last word with zeros. With this rule a lane
+holds at least 32 bytes at the start of every step (lane 0 counts the
+header it takes in step 0 as already taken), and at most 48.
+
+A request past the descriptor's input length ends the stream with code 7
+(input ended early). Words left over after the last step end it with code
+8 (input ended late).
+
+Error ends
+~~~~~~~~~~
+
+A stream that ends with an error stops decoding when the error is
+detected. The output bytes that reached the line buffer before then are
+still written, up to the output limit, so the output of a failed stream is
+a prefix of its correct output. Its completion entry gives the code and
+the number of bytes written.
+
+Slice
+-----
+
+============== ===========================================================
+unit           function
+============== ===========================================================
+input buffer   16 x 128-bit FIFO behind the ``in_`` port, a credit to the
+               top for each word popped; header parser and word router to
+               the lanes and the table builder; drops every word that
+               arrives after its stream has ended
+table builder  expands the two frequency tables into the four decode
+               tables
+rANS lane      four interleaved states in a four-stage loop: table read,
+(``LANES``)    multiply 1, multiply 2, add and renormalize
+token          holds the raw token bytes of two blocks (2 x 64 bytes),
+sequencer      parses them into literal runs and matches, checks offsets
+               and run sums
+literal buffer merges the lanes' literals in symbol order and feeds eight
+               bytes a cycle
+copy engine    writes literal runs and resolves matches at eight bytes a
+               cycle into 32-byte lines
+line buffer    four 256-bit lines behind the ``line_`` pull port
+MBIST          March C- on all eight SRAMs in parallel, at speed on ``clk``
+============== ===========================================================
+
+Decode loop
+~~~~~~~~~~~
+
+Each state recurs every four cycles and the four states of a lane fill
+the four stages, so a lane decodes one symbol a cycle. The table read is
+one SRAM access (218 ps typical clock to output, 240 ps with the 10%
+derate for a typical-only view), so the lane's address register sits
+beside its table macros. The lanes advance in lockstep. The loop stops as
+a whole, for a full cycle of all four stages, when a lane's buffer lacks
+the bytes for renormalization, when the next block's header is not yet
+known, or when the token store or literal buffer is full.
+
+Token sequencer
+~~~~~~~~~~~~~~~
+
+The sequencer stores the token bytes of a stream in a 128-byte ring, which
+holds the tokens of two full blocks, and keeps up to four block headers.
+It parses one token byte a cycle into sequences, and a two-cycle check
+stage adds up the output position and the block's literal runs before a
+sequence goes to the copy engine as a command (literal run, then match
+offset and length). The literal buffer holds 32 bytes in symbol order and
+gives the copy engine up to eight of them a cycle.
+
+``sym_room`` is high while the token ring and the literal buffer each have
+room for four more steps and at most one block header waits besides the
+block being parsed. It counts the symbols given up to the previous cycle,
+so a step given in the same cycle, the steps still in the lane pipeline
+and the step being issued must together be four steps at most.
+
+Faults are reported in the order of the reference decoder, which parses a
+whole block before it writes any of its bytes:
+
+#. a parse fault of the block (code 3 or 5), in sequence order
+#. literal runs that do not sum to the block's literal count (code 4)
+#. output past the header's output length, or a last block that ends
+   short of it (code 10)
+
+Codes 4 and 10 are therefore reported at the block's end. A literal run
+that takes the block's sum above its literal count, or a sequence that
+would pass the output length, holds back every later command of the
+block, so no literal of the next block is taken and no byte past the
+output length is written. A reported fault ends the stream at once, like
+``stop``, and the output is the prefix written until then.
+
+History and copy
+~~~~~~~~~~~~~~~~
+
+The history is 8 KiB in four banks of 256 x 64, interleaved by 64-bit
+word (bank = word address mod 4). A streaming copy reads one new word a
+cycle, and one extra word at the start of a match, and keeps the previous
+word in a register. A completed 32-byte line is written to the banks that
+are not being read, and once it has waited one cycle it takes its
+remaining banks while the copy engine's read stalls for that cycle. At
+most 55 output bytes are then unwritten when a read is issued, so a
+recent-output window of 64 bytes in registers holds every byte not yet in
+the banks, and a match whose source lies there reads from the window. A
+match with an offset under eight bytes builds each eight-byte word from
+the previous output word in one cycle. The multiplexer that chooses
+between the SRAM data, the window and the previous word sits right after
+the 218 ps history read, so the copy engine is placed between the four
+banks.
+
+The copy engine keeps every output byte in lane *p* mod 8 of its word, in
+the window as in the banks, so a match keeps one rotation, its offset mod
+8, for all of its words. It chooses the source of a match by its offset:
+
+============== ==============================================================
+offset         source
+============== ==============================================================
+1 to 7         the last output byte of each lane, a fixed pattern per lane
+8 to 64        two words of the window, read in the same cycle
+65 to 8192     the banks, and the window for a word whose line is not yet
+               written to them
+============== ==============================================================
+
+Only a bank match whose source does not start on a word boundary takes
+the extra read. An output word may cross into the next line only while no
+completed line is waiting, so at most one completed line is outside the
+banks and every byte of it is still in the window. The bank read data
+meets the other sources in the last multiplexer before the window
+registers, and every select is set in the cycle before.
+
+A completed line goes to the line buffer once a byte past it has been
+written or the stream has ended, so that a normal end on a line boundary
+can mark that line as the last. After ``stop`` or a fault the waiting line
+goes out unmarked and a final line of 0 to 31 bytes follows with
+``last`` set. ``done`` is asserted in the cycle after the last line enters
+the line buffer. The popped line leaves the line buffer from a register.
+
+The lane count is the parameter ``LANES`` (1 to 3, 2 as built). Each lane
+brings two decode tables, so a slice holds 4 + 2 ``LANES`` macros.
+
+SRAM model
+~~~~~~~~~~
+
+The macro is ``fakeram_256x64``: one port, ``ce_in``, ``we_in``,
+``addr_in[7:0]``, ``wd_in[63:0]`` and ``rd_out[63:0]``. The project's own
+simulation model is named as the macro's model. A write replaces the
+whole word. A read returns the addressed word on ``rd_out`` after the
+clock edge, and a write cycle returns the old word. ``rd_out`` holds its
+value while ``ce_in`` is low. The contents start unknown.
+
+Top
+---
+
+============== ==============================================================
+unit           function
+============== ==============================================================
+APB slave      registers, descriptor push, completion pop, interrupt
+descriptor     8-entry asynchronous FIFO, ``pclk`` to ``clk``
+queue
+dispatcher     gives each descriptor to an idle slice, round robin, and holds
+               the state of each slice's stream
+AXI read       ARID = slice index; bursts of up to four beats, issued only
+master         against the slice's free credits, the last one shortened to
+               the input length; a two-beat skid at the input register and a
+               256-bit staging register per slice, which splits each beat
+               into two words; ``axi_rd_rready`` falls while the addressed
+               slice's staging register is full
+AXI write      AWID = slice index; two-beat bursts of four lines pulled from
+master         one slice; a two-beat W skid; never writes past the
+               descriptor's output limit
+completion     8-entry asynchronous FIFO, ``clk`` to ``pclk``; an entry is
+queue          posted only after its stream's last write response
+TAP            IEEE 1149.1 controller with IDCODE, BYPASS, MBIST control and
+               MBIST status
+============== ==============================================================
+
+A slice starts its next stream only when the top's credit count for it is
+back at full (every word issued has reached the slice and been popped)
+and every write of the previous stream has its response. An AXI error
+response ends the stream with code 11 (read) or 12 (write) after the
+outstanding transfers have drained. A slice under MBIST counts as busy.
+
+Every AXI output comes from a register and every AXI input goes into one,
+because the 530 ps and 590 ps port budgets leave no room for a path from
+an input to an output.
+
+Testbench memory model
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top-level testbench serves reads with a latency of 40 ``clk`` cycles
+from the AR handshake to the first beat, one beat a cycle, bursts in the
+order of their requests, and answers each write burst 20 cycles after its
+last beat. Runs with random latency add 0 to 60 cycles and random gaps.
+The throughput figure counts every cycle from the first AR handshake to
+the last write response.
