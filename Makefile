@@ -1,0 +1,161 @@
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := help
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+-include flow/top/top.mk
+
+# kit
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+
+# Vt flavours, slow corner
+VT_FLAVORS ?= R L SL
+SLOW_LIBS := $(foreach vt,$(VT_FLAVORS),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz)
+CELL_LEFS := $(foreach vt,$(VT_FLAVORS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+
+# Flops with Q only have no scan twin; the scan swap maps DFFHQN to SDFH.
+# Scan flops and clock gates come from the RTL and the scan swap alone.
+PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*
+DONT_USE := $(PNR_DONT_USE) SDF* ICG*
+
+# slice
+SLICE := build/slice
+SLICE_TOP := dcmp_slice
+SLICE_RTL_F ?= rtl/dcmp_slice.f
+SLICE_RTL := $(shell [ -f $(SLICE_RTL_F) ] && sed -e 's://.*$$::' $(SLICE_RTL_F) | grep -v '^[[:space:]]*[-+]' | xargs)
+SLICE_FUNC_SDC := constraints/dcmp_slice.func.sdc
+SLICE_SHIFT_SDC := constraints/dcmp_slice.shift.sdc
+SRAM := fakeram_256x64
+SRAM_LIB := $(SLICE)/$(SRAM).typ.lib
+SLICE_LIBS := $(SLOW_LIBS) $(SRAM_LIB)
+SLICE_LEFS := $(TECH_LEF) $(CELL_LEFS) $(LEF_DIR)/$(SRAM).lef
+# the specification's share of SLVT cells
+MAX_SLVT_PCT := 32
+# the specification's cell limit, with half again for synthesis
+SLICE_MAX_CELLS := 78000
+
+# What each stage reads. A stage runs again when the content of these
+# changes, not their dates.
+SIGNOFF_SDC := /opt/signoff/sdc.tcl
+STAGE_COMMON := $(wildcard flow/common/*.tcl) $(SLICE_FUNC_SDC) $(SIGNOFF_SDC) $(SRAM_LIB)
+IN_synth := $(SLICE_RTL_F) $(SLICE_RTL) tools/synth.tcl $(SLICE_FUNC_SDC) $(SIGNOFF_SDC) $(SRAM_LIB)
+IN_floorplan := $(SLICE)/synth.v flow/slice/floorplan.tcl $(STAGE_COMMON)
+IN_pdn := $(SLICE)/floorplan.odb flow/slice/pdn.tcl $(STAGE_COMMON)
+IN_scan := $(SLICE)/pdn.odb flow/slice/scan_swap.tcl $(STAGE_COMMON)
+IN_global_place := $(SLICE)/scan.odb flow/slice/global_place.tcl $(STAGE_COMMON)
+IN_stitch := $(SLICE)/global_place.odb flow/slice/scan_stitch.tcl $(STAGE_COMMON)
+IN_detail_place := $(SLICE)/stitch.odb flow/slice/detail_place.tcl $(STAGE_COMMON)
+IN_ci := $(SLICE)/stitch.odb flow/slice/checks.tcl $(STAGE_COMMON) $(SLICE_SHIFT_SDC)
+IN_report := $(SLICE)/detail_place.odb flow/slice/report.tcl $(STAGE_COMMON)
+IN_abstract := $(SLICE)/detail_place.odb flow/slice/abstract.tcl $(STAGE_COMMON)
+IN_equiv := $(SLICE)/stitch.func.v $(SLICE_RTL_F) $(SLICE_RTL) tools/slice_equiv.yaml tools/equiv.sh $(SRAM_LIB)
+
+# content stamp: the sum of the inputs and settings, rewritten only when it changes
+.SECONDEXPANSION:
+$(SLICE)/stamp/%: FORCE $$(IN_$$*)
+	@mkdir -p $(@D)
+	@{ sha256sum $(IN_$*); echo '$(SLICE_LIBS) $(SLICE_LEFS) $(DONT_USE) $(THREADS) $(MAX_SLVT_PCT) $(SLICE_MAX_CELLS)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+# environment of the layout scripts
+PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) LIB_FILES="$(SLICE_LIBS)" LEF_FILES="$(SLICE_LEFS)" \
+  SDC_FILE=$(SLICE_FUNC_SDC) STAGE_DIR=$(SLICE) TOP=$(SLICE_TOP) DONT_USE="$(PNR_DONT_USE)" \
+  MAX_SLVT_PCT=$(MAX_SLVT_PCT)
+
+# run a layout stage: $(call pnr_stage,name)
+define pnr_stage
+	$(PNR_ENV) $(PNR) -log $(SLICE)/$(1).log flow/slice/$(1).tcl
+	@! grep -E '^\[?(ERROR|Error)' $(SLICE)/$(1).log
+endef
+
+.PHONY: help slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-ci \
+  slice-report slice-abstract slice-equiv tools-versions FORCE
+
+help:
+	@echo 'slice-synth      synthesize the slice at the slow corner'
+	@echo 'slice-floorplan  outline from the synthesized area, macros, pins, reserved M6 bands'
+	@echo 'slice-pdn        power grid'
+	@echo 'slice-scan       swap flops for scan flops'
+	@echo 'slice-place      global placement, scan stitch by location, detailed placement'
+	@echo 'slice-ci         flow through global placement and stitch, with the CI checks'
+	@echo 'slice-report     placed figures of the slice'
+	@echo 'slice-abstract   early LEF and timing model of the placed slice for the top'
+	@echo 'slice-equiv      stitched netlist against the RTL'
+
+tools-versions:
+	@$(TOOLS_VERSIONS)
+
+# SRAM Liberty without power tables, used as the typical view only
+$(SRAM_LIB): $(LIB_DIR)/$(SRAM).lib flow/common/strip_liberty_power.tcl
+	@mkdir -p $(@D)
+	tclsh flow/common/strip_liberty_power.tcl $< $@
+
+slice-synth: $(SLICE)/synth.v
+$(SLICE)/synth.v: $(SLICE)/stamp/synth
+	@[ -f $(SLICE_RTL_F) ] || { echo "no slice file list $(SLICE_RTL_F)"; exit 1; }
+	SYNTH_TOP=$(SLICE_TOP) SYNTH_FILELIST=$(SLICE_RTL_F) SYNTH_LIBS="$(SLICE_LIBS)" \
+	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_SDC=$(SLICE_FUNC_SDC) SYNTH_SDC_DIR=$(dir $(SIGNOFF_SDC)) \
+	SYNTH_MACROS=$(SRAM) SYNTH_RESET=rst_n SYNTH_OUT=$(SLICE) SYNTH_NETLIST=$@.tmp SYNTH_MAX_SLVT_PCT=$(MAX_SLVT_PCT) \
+	SYNTH_MAX_CELLS=$(SLICE_MAX_CELLS) THREADS=$(THREADS) $(SYNTH) 2>&1 | tee $(SLICE)/synth.log
+	mv $@.tmp $@
+
+slice-floorplan: $(SLICE)/floorplan.odb
+$(SLICE)/floorplan.odb: $(SLICE)/stamp/floorplan
+	$(call pnr_stage,floorplan)
+
+slice-pdn: $(SLICE)/pdn.odb
+$(SLICE)/pdn.odb: $(SLICE)/stamp/pdn
+	$(call pnr_stage,pdn)
+
+slice-scan: $(SLICE)/scan.odb
+$(SLICE)/scan.odb: $(SLICE)/stamp/scan
+	$(call pnr_stage,scan_swap)
+
+$(SLICE)/global_place.odb: $(SLICE)/stamp/global_place
+	$(call pnr_stage,global_place)
+
+$(SLICE)/stitch.odb $(SLICE)/stitch.v $(SLICE)/stitch.func.v &: $(SLICE)/stamp/stitch
+	$(call pnr_stage,scan_stitch)
+
+$(SLICE)/detail_place.odb: $(SLICE)/stamp/detail_place
+	$(call pnr_stage,detail_place)
+
+slice-place: $(SLICE)/detail_place.odb
+
+# CI: the flow through global placement and stitch, then its checks
+slice-ci: $(SLICE)/ci.pass
+$(SLICE)/ci.pass: $(SLICE)/stamp/ci
+	rm -f $@
+	$(call pnr_stage,checks)
+	$(PNR_ENV) SDC_FILE=$(SLICE_SHIFT_SDC) $(PNR) -log $(SLICE)/checks.shift.log flow/slice/checks.tcl
+	! grep -E 'STA-[0-9]+.* not found' $(SLICE)/*.log
+	touch $@
+
+# early views for the top, from the placed slice
+slice-abstract: $(SLICE)/dcmp_slice.lef
+$(SLICE)/dcmp_slice.lef $(SLICE)/dcmp_slice.slow.lib &: $(SLICE)/stamp/abstract
+	$(call pnr_stage,abstract)
+
+slice-report: $(SLICE)/report.txt
+$(SLICE)/report.txt: $(SLICE)/stamp/report
+	$(call pnr_stage,report)
+
+# equivalence of the stitched netlist with the RTL, scan_en held at 0
+slice-equiv: $(SLICE)/equiv.pass
+$(SLICE)/equiv.pass: $(SLICE)/stamp/equiv
+	rm -f $@
+	THREADS=$(THREADS) $(EQUIV_RUN) $(SLICE_TOP) $(SLICE_RTL_F) $(SLICE)/stitch.func.v $(SLICE)/stages \
+	  $(SLICE)/equiv tools/slice_equiv.yaml $(SLICE_LIBS)
+	touch $@

@@ -1,0 +1,34 @@
+# times in ps, loads in fF
+source /opt/signoff/sdc.tcl
+
+set period 10000.0
+set port_share 0.7
+
+# scan shift clock
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+
+# The SRAM Liberty is a typical view only, so its arcs carry 10% instead of 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# Shift mode holds scan_en high, so every scan flop takes SI and every clock
+# gate passes the clock through its test enable.
+set_case_analysis 1 [get_ports scan_en]
+
+# port environment
+set inputs [delete_from_list [all_inputs] [get_ports {clk scan_en}]]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 30 [all_outputs]
+
+# scan chains and the other ports, against the mean clock arrival
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max [expr {$port_share * $period}] $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max [expr {$port_share * $period}] [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]
