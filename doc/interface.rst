@@ -128,7 +128,7 @@ offset  name           kind description
 0x004   ``CTRL``       RW   bit 0: interrupt enable (reset 0)
 0x008   ``STATUS``     RO   bits 3:0 descriptor queue level; bits 7:4 completion queue
                             level; bits 15:8 busy slices; bit 16 MBIST active;
-                            bit 17 core side in reset
+                            bit 17 core side of the queues held
 0x010   ``SRC_LO``     RW   source address bits 31:0
 0x014   ``SRC_HI``     RW   source address bits 39:32 in bits 7:0
 0x018   ``DST_LO``     RW   destination address bits 31:0
@@ -155,6 +155,8 @@ Meeting requests
   either not yet released into both clock domains), ``PUSH`` and ``POP``
   answer PSLVERR and change nothing. The other registers answer normally
   once ``presetn`` is released.
+- ``PUSH`` and ``POP`` work again about 110 ns after the later reset ends.
+  ``STATUS`` bit 17 is low from then on.
 - ``irq`` is high while ``CTRL`` bit 0 is set and the completion queue
   holds an entry. It is low during any reset.
 
@@ -192,6 +194,9 @@ code meaning
 13   misaligned descriptor or bad input length
 ==== ===================================================================
 
+The number of output bytes written counts the bytes written with their
+strobes high, which never exceeds the output limit.
+
 When several errors meet in one stream, the first detected is reported;
 an AXI error response is reported in place of a decode error seen at or
 after it.
@@ -215,6 +220,9 @@ BYPASS      0xF    1 bit
 ``trst_n`` resets the TAP controller, its instruction register and the
 MBIST request asynchronously, without a ``tck`` edge. TMS must be high
 while ``trst_n`` rises. The first ``tck`` edge after that is acted on.
+
+Test-Logic-Reset also withdraws the MBIST request. ``tdo`` is low outside
+Shift-DR and Shift-IR.
 
 MBIST against dispatch: a request while any slice is busy, or while a
 descriptor is queued, is refused (``refused`` set, nothing runs). An
@@ -258,6 +266,9 @@ port             dir   width description
 ``scan_in``      in    4
 ``scan_out``     out   4
 ================ ===== ===== =============================================================
+
+``line_count`` at the port must show a pop no later than three cycles
+after the pop is at the port.
 
 The top issues input words only against credits (16 per slice), so
 ``in_ready`` is high whenever a word arrives outside reset. The top pops a

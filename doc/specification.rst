@@ -65,7 +65,32 @@ reset alone  effect
              MBIST is withdrawn and the slices return to idle.
 ============ =================================================================
 
+A stream that ends while the completion queue is held loses its entry,
+and one that ends after the hold posts its entry with the tag that it
+was dispatched with. A descriptor that the dispatcher has taken from the
+queue but not yet given to a slice is dropped with the queue.
+
 No port accepts a transfer while the logic behind it is in reset.
+
+Queue hold
+~~~~~~~~~~
+
+Each side of a queue is held while its own domain sees either reset,
+and for 64 ``clk`` cycles (75 ns) on the core side or 4 ``pclk`` cycles
+on the APB side after both have gone. A held writing side accepts
+nothing. A held reading side empties the queue by following the write
+pointer, so no pointer ever steps back under a side that is running. A
+write pointer returns to zero only while its domain sees both resets at
+once, as at power-up. The core side's 64 cycles cover the four ``pclk``
+periods that the APB side takes to see ``rst_n`` released, so the scheme
+holds for a ``pclk`` period of up to 18 ns with ``clk`` at 1.176 ns.
+
+A side is live again only once the other side's hold has ended too, as
+seen through a synchronizer. Until then ``PUSH`` and ``POP`` answer
+PSLVERR, ``irq`` stays low and the core side drops completion entries.
+The queues are live again about 110 ns after the later reset ends. At
+power-up ``rst_n`` and ``presetn`` must be asserted together for at
+least four ``pclk`` cycles, so that both queues start empty.
 
 The ``trst_n`` input resets the TAP's asynchronous-reset registers
 directly, without a release synchronizer, so that the first ``tck`` edge
@@ -275,10 +300,135 @@ Each state recurs every four cycles and the four states of a lane fill
 the four stages, so a lane decodes one symbol a cycle. The table read is
 one SRAM access (218 ps typical clock to output, 240 ps with the 10%
 derate for a typical-only view), so the lane's address register sits
-beside its table macros. The lanes advance in lockstep. The loop stops as
-a whole, for a full cycle of all four stages, when a lane's buffer lacks
-the bytes for renormalization, when the next block's header is not yet
-known, or when the token store or literal buffer is full.
+beside its table macros. The lanes advance in lockstep.
+
+============== ==============================================================
+stage          work
+============== ==============================================================
+table read     the state register; bits 8:1 of the state address both tables
+               of the lane through a copy of the address register beside
+               each macro, and the table of the step's alphabet is read
+multiply 1     the slot select by state bit 0, and the ten partial products
+               of frequency and state bits 31:9, reduced to two rows
+multiply 2     the sum of the two rows and of slot minus cumulative start
+renormalize    up to two bytes from the lane's buffer, and up to four more
+               in lane 0 for a block header; the result returns to the first
+               stage
+============== ==============================================================
+
+The alphabet and the symbol flags of a step are registered with the state
+as it enters the first stage. They come from the block counters, so no
+decoded value reaches a table address or a select. A symbol goes to the
+back end from the multiply 2 register.
+
+The loop stops as a whole in two ways. While ``sym_room`` is low the ring
+of every lane holds: no stage is loaded and no table is read, so the state
+that waits for its step keeps its place, and the stop lasts as long as
+``sym_room`` is low plus one cycle. A lane that lacks the bytes for its
+renormalization, or a step that needs the next block's header before lane
+0 has read it, stops the loop for a full cycle of all four stages. The
+step is not started and each state passes once around the ring unchanged
+(a state without a step is given frequency 512 and start 0), because only
+the steps already in the ring can bring the missing bytes or header. A
+step starts only when every lane holds at least 10 received bytes and lane
+0 at least 14, which covers the four steps still in the ring, the new one
+and one block header.
+
+Stream start and word routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The input buffer takes words in stream order. Word 0 is checked as the
+stream header, words 1 to 64 go to the table builder, and every later word
+goes to the lane at the head of the request queue. Each word popped from
+the buffer gives one ``in_credit`` pulse. While no stream runs, and after a
+stream has ended, every word is popped and dropped.
+
+The request queue holds lane numbers in step order. Its first entries are
+the start-up requests, three for each lane, lane 0 first (lane 0 three
+times, then lane 1 three times). They are queued once both tables have
+passed the sum check. A later request is queued two cycles after the
+renormalization of its step. A request for a word at or past the input
+length ends the stream with code 7 as it is queued.
+
+A lane loads its four states from the first 16 bytes of its buffer (each
+state little-endian) once the tables are built and every lane holds two
+words. Lane 0 then reads the header of block 0, and decoding starts with
+step 0.
+
+Table builder
+~~~~~~~~~~~~~
+
+Each alphabet has its own expander, which holds a window of the next eight
+entries. In a cycle an expander places up to two slots, taken from the
+current entry and the next one, and passes over up to two entries, so an
+entry of frequency 0 takes no slot. A table word is written when its two
+slots are known, to the table of that alphabet in every lane, and the
+lanes' address registers take the builder's address while the tables are
+built. A word leaves the input buffer only when both windows have room for
+its four entries, so a table whose slots crowd into a few entries holds
+back the other. The build takes 256 cycles at best. The streams of the
+reference mix take about 340 cycles, most test streams 350 to 470, and a
+stream whose tables hold one symbol each about 640.
+
+The sum of each table is taken a cycle after each word. A sum above 512
+ends the stream with code 2 at once, and a sum other than 512 after word
+64 ends it with code 2 before any start-up request is queued.
+
+End codes of the slice
+~~~~~~~~~~~~~~~~~~~~~~
+
+The front end checks a stream in this order:
+
+#. the stream header: code 1 for a wrong magic or lane count or an output
+   length of 0, then code 9 for an output length above the limit, then
+   code 7 for an input length below 65 words (an input length of 0 ends
+   with code 7 at once, since no header arrives)
+#. the tables: code 2
+#. while decoding: code 3 for a block header that breaks the block rules,
+   when lane 0 reads it, and code 7 for a request past the input length
+#. after the last step, if the back end has ended without a fault: code 6
+   if any state differs from 2\ :sup:`23`, else code 8 if the input holds
+   words that were not requested
+
+The first fault detected, of the front end or the back end, gives the
+code. A fault of the front end sends ``stop`` to the back end, and a fault
+that the back end reports also ends decoding, so the end checks are not
+made after it. ``cmd_abort`` ends a running stream with code 11 and is
+ignored while no stream runs. ``sts_done`` is asserted when the back end
+has ended and, after a normal end, the end checks are made. ``sts_bytes``
+is the back end's count of output bytes.
+
+Port timing of the slice
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every input goes into a register first, ``rst_n`` included. The registers
+of ``in_valid``, ``cmd_start``, ``cmd_abort``, ``line_pop`` and
+``mbist_req`` are cleared by ``rst_n`` itself, so a command in the first
+cycle after reset is kept while the rest of the slice leaves reset a cycle
+later. ``in_ready`` falls one cycle after ``rst_n`` falls and rises one
+cycle after it rises. A word taken in that cycle reaches the input buffer
+when the buffer has left reset.
+
+``line_pop`` reaches the back end through its input register, and
+``line_valid``, ``line_data``, ``line_bytes`` and ``line_last`` come from
+the line buffer's output registers, so a popped line is at the port two
+cycles after the pop. ``line_count`` has an output register of its own and
+shows a pop three cycles after it. ``scan_out`` is driven low until the
+scan chains are stitched in the flow.
+
+Memory test
+~~~~~~~~~~~
+
+The MBIST controller runs March C- on the eight SRAMs at once through the
+test port of each SRAM wrapper, which takes the macro while ``bist_en`` is
+high: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0, with
+words of all zeros and all ones. Every operation takes one cycle, so a run
+takes 2,560 cycles. The read data of all eight SRAMs is compared in the
+cycle after each read, and ``mbist_fail`` holds any mismatch.
+``mbist_ack`` rises three cycles after the last operation, and both fall
+two cycles after ``mbist_req`` falls. A request is taken only while no
+stream runs, and ``cmd_start`` is ignored while the test runs. The test
+leaves zeros in every SRAM, and the next stream builds its tables again.
 
 Token sequencer
 ~~~~~~~~~~~~~~~
@@ -295,7 +445,7 @@ gives the copy engine up to eight of them a cycle.
 room for four more steps and at most one block header waits besides the
 block being parsed. It counts the symbols given up to the previous cycle,
 so a step given in the same cycle, the steps still in the lane pipeline
-and the step being issued must together be four steps at most.
+and the step being started must together be four steps at most.
 
 Faults are reported in the order of the reference decoder, which parses a
 whole block before it writes any of its bytes:
@@ -339,14 +489,15 @@ offset         source
 ============== ==============================================================
 1 to 7         the last output byte of each lane, a fixed pattern per lane
 8 to 64        two words of the window, read in the same cycle
-65 to 8192     the banks, and the window for a word whose line is not yet
-               written to them
+65 to 8192     the banks
 ============== ==============================================================
 
 Only a bank match whose source does not start on a word boundary takes
-the extra read. An output word may cross into the next line only while no
+the extra read. An output word may complete a line only while no other
 completed line is waiting, so at most one completed line is outside the
-banks and every byte of it is still in the window. The bank read data
+banks. That line has all its banks within two cycles, so a source 65 bytes
+back or more is always in the banks when it is read, and every nearer
+source is still in the window. The bank read data
 meets the other sources in the last multiplexer before the window
 registers, and every select is set in the cycle before.
 
@@ -404,7 +555,86 @@ outstanding transfers have drained. A slice under MBIST counts as busy.
 
 Every AXI output comes from a register and every AXI input goes into one,
 because the 530 ps and 590 ps port budgets leave no room for a path from
-an input to an output.
+an input to an output. An input may pass a few gates on its way, such as
+``axi_wr_wready`` into the load enable of the W register.
+
+Dispatch
+~~~~~~~~
+
+The dispatcher takes one descriptor at a time from the queue and gives
+it to the first idle slice after the one last started. The alignment of
+the source, the destination and the input length is checked when the
+descriptor is pushed. A misaligned descriptor takes no slice and posts
+its entry (code 13, 0 bytes) ahead of any finished stream. Finished
+streams post in order of slice index. While an MBIST request is being
+judged or runs, the dispatcher takes nothing from the queue, so the
+queue can hold eight descriptors then.
+
+An AXI error response before the slice has ended gives code 11 (read)
+or 12 (write). Otherwise the slice's own code stands, and a stream that
+the slice ended with code 0 gets 12 or 11 if any of its transfers had an
+error response. The byte count of an entry is the number of bytes that
+the write master wrote with their strobes high.
+
+AXI read master
+~~~~~~~~~~~~~~~
+
+A slice's next burst has min(8, words left) words and is issued once its
+free credits cover them, so at most two full bursts per slice are in
+flight. Only the last burst of a stream can end in a half beat, whose
+upper word is dropped. Slices are served round robin through a two-entry
+queue behind the AR register.
+
+The R input register holds two beats. ``axi_rd_rready`` is registered
+and falls when two beats are held. The oldest beat waits for its own
+slice's staging register, which takes a beat every other cycle, so a
+burst to one slice arrives at 16 bytes a cycle. After an error response
+the top drops that beat and every later beat of the stream, returns their
+credits itself and sends ``cmd_abort`` once. AR issue stops when the
+stream has ended or was aborted.
+
+AXI write master
+~~~~~~~~~~~~~~~~
+
+The write master pulls one burst at a time: four lines from a slice that
+holds four, or after ``sts_done`` the 1 to 4 lines left. Every burst
+starts on a 128-byte group of the output, so a last burst of one or two
+lines is a single beat. A line with no bytes still takes its place in a
+beat, with its strobes low. Strobes are low for every byte past the
+output limit.
+
+Lines are popped back to back and each beat reserves a place in the W
+register or its two-beat skid, so W carries a beat every other cycle
+(32 bytes a cycle) at most. A slice is not chosen again for five cycles
+after its last pop, because ``line_count`` shows a pop only after three
+cycles and the port registers add two. ``axi_wr_bready`` is high out of
+reset, and a response for a slice with no burst outstanding is ignored.
+After a write error the slice gets ``cmd_abort`` and its remaining lines
+are still written.
+
+MBIST and TAP
+~~~~~~~~~~~~~
+
+A request is judged once, when the core clock sees it. It is refused if
+a slice is busy, a descriptor waits in the queue or the dispatcher, or a
+slice's transfers have not drained. An accepted request holds every
+slice's ``mbist_req`` high until it is withdrawn. ``done`` rises when
+every slice acknowledges, and after a withdrawal dispatch resumes once
+every acknowledge has fallen. A request that is still set in the TAP
+after ``rst_n`` alone is judged again and normally starts a new run.
+
+Test-Logic-Reset, entered by ``trst_n`` or by TMS, withdraws the
+request. Capture, shift and update act on the rising edge of ``tck`` in
+their states. ``tdo`` is low outside Shift-DR and Shift-IR. The fail bits
+of MBIST_STAT cross from the core clock without a synchronizer. They are
+read only while the synchronized ``done`` is high, and they are steady
+from before ``done`` rises.
+
+Outputs that never change are tied: ``axi_rd_arsize``,
+``axi_rd_arburst``, ``axi_wr_awsize``, ``axi_wr_awburst``,
+``apb_pready``, the unused upper bits of the burst lengths, the aligned
+low address bits and ``scan_out[37:32]``, which the flow connects to the
+top's own chains.
 
 Testbench memory model
 ~~~~~~~~~~~~~~~~~~~~~~
