@@ -438,14 +438,25 @@ holds the tokens of two full blocks, and keeps up to four block headers.
 It parses one token byte a cycle into sequences, and a two-cycle check
 stage adds up the output position and the block's literal runs before a
 sequence goes to the copy engine as a command (literal run, then match
-offset and length). The literal buffer holds 32 bytes in symbol order and
-gives the copy engine up to eight of them a cycle.
+offset and length). The literal buffer holds 128 bytes in symbol order,
+in eight byte columns, and gives the copy engine up to eight of them a
+cycle.
+
+The literal buffer and the header queue let the copy engine fall behind
+the lanes. While a block's literals arrive, two a step, the copy engine
+also spends cycles on matches, and it catches up while the next block's
+token symbols are decoded, up to 32 steps without a literal. With a
+32-byte buffer and one waiting header the lanes of the reference mix
+waited for ``sym_room`` in 14 to 18% of their decode cycles, and with
+128 bytes and two headers in 1 to 6%.
 
 ``sym_room`` is high while the token ring and the literal buffer each have
-room for four more steps and at most one block header waits besides the
+room for four more steps and at most two block headers wait besides the
 block being parsed. It counts the symbols given up to the previous cycle,
 so a step given in the same cycle, the steps still in the lane pipeline
-and the step being started must together be four steps at most.
+and the step being started must together be four steps at most. A block
+other than the last holds at least 16 symbols, so these steps bring at
+most one more header, and the four-entry header queue never overflows.
 
 Faults are reported in the order of the reference decoder, which parses a
 whole block before it writes any of its bytes:

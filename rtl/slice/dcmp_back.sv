@@ -52,7 +52,7 @@ module dcmp_back #(
   logic         seq_error;
   logic [3:0]   seq_error_code;
 
-  logic [5:0]   literal_count;
+  logic [7:0]   literal_count;
   logic [63:0]  literal_head;
   logic [3:0]   literal_pop;
 

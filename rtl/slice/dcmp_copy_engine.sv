@@ -14,7 +14,7 @@ module dcmp_copy_engine (
   input  logic         seq_error,
   input  logic [3:0]   seq_error_code,
 
-  input  logic [5:0]   literal_count,
+  input  logic [7:0]   literal_count,
   input  logic [63:0]  literal_head,
   output logic [3:0]   literal_pop,
 
@@ -153,7 +153,7 @@ module dcmp_copy_engine (
   assign bank_force = pending_q && pending_waited_q && (pending_banks_q != 4'hf);
 
   always_comb begin
-    literal_ready = (literal_count > 6'd8) ? 4'd8 : literal_count[3:0];
+    literal_ready = (literal_count > 8'd8) ? 4'd8 : literal_count[3:0];
     if (literal_left_q < 16'(literal_ready)) begin
       literal_ready = literal_left_q[3:0];
     end

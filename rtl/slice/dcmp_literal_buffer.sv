@@ -11,12 +11,15 @@ module dcmp_literal_buffer #(
   input  logic [8*LANES-1:0] sym_byte,
   output logic               room,
 
-  output logic [5:0]         count,
+  output logic [7:0]         count,
   output logic [63:0]        head,
   input  logic [3:0]         pop
 );
 
-  localparam int BUFFER_BYTES = 32;
+  localparam int BUFFER_BYTES = 128;
+  localparam int ROWS = BUFFER_BYTES / 8;
+  localparam int ROW_BITS = $clog2(ROWS);
+  localparam int POINTER_BITS = $clog2(BUFFER_BYTES) + 1;
   localparam int COUNT_BITS = $clog2(LANES + 1);
 
   // literal bytes of one step, packed in symbol order
@@ -47,49 +50,63 @@ module dcmp_literal_buffer #(
     end
   end
 
-  logic [8*BUFFER_BYTES-1:0] buffer_q;
-  logic [5:0]                write_pointer_q;
-  logic [5:0]                read_pointer_q;
+  // Eight byte columns, byte i in column i mod 8, so a read takes one row
+  // from each column and rotates, in place of a wide byte multiplexer.
+  logic [8*ROWS-1:0]      column_q [8];
+  logic [POINTER_BITS-1:0] write_pointer_q;
+  logic [POINTER_BITS-1:0] read_pointer_q;
 
+  // the bytes need no reset, because the copy engine reads only bytes that were written
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      buffer_q <= '0;
-    end else begin
-      for (int slot = 0; slot < LANES; slot++) begin
-        if (slot < int'(in_count_q)) begin
-          buffer_q[8*(5'(write_pointer_q[4:0] + 5'(slot))) +: 8] <= in_bytes_q[8*slot +: 8];
-        end
+    for (int slot = 0; slot < LANES; slot++) begin
+      logic [POINTER_BITS-2:0] place;
+      place = write_pointer_q[POINTER_BITS-2:0] + (POINTER_BITS-1)'(slot);
+      if (slot < int'(in_count_q)) begin
+        column_q[place[2:0]][8*place[POINTER_BITS-2:3] +: 8] <= in_bytes_q[8*slot +: 8];
       end
     end
   end
 
+  // the count has a register of its own, to keep a subtractor off the copy engine's take path
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
       write_pointer_q <= '0;
       read_pointer_q <= '0;
+      count <= '0;
     end else begin
-      write_pointer_q <= write_pointer_q + 6'(in_count_q);
-      read_pointer_q <= read_pointer_q + 6'(pop);
+      write_pointer_q <= write_pointer_q + POINTER_BITS'(in_count_q);
+      read_pointer_q <= read_pointer_q + POINTER_BITS'(pop);
+      count <= count + 8'(in_count_q) - 8'(pop);
     end
   end
 
-  assign count = write_pointer_q - read_pointer_q;
-
   // oldest eight bytes
+  logic [ROW_BITS-1:0] read_row;
+  logic [2:0]          read_column;
+  logic [63:0]         column_head;
+
+  assign read_row = read_pointer_q[POINTER_BITS-2:3];
+  assign read_column = read_pointer_q[2:0];
+
   always_comb begin
+    for (int column = 0; column < 8; column++) begin
+      logic [ROW_BITS-1:0] row;
+      row = read_row + ROW_BITS'(3'(column) < read_column);
+      column_head[8*column +: 8] = column_q[column][8*row +: 8];
+    end
     for (int slot = 0; slot < 8; slot++) begin
-      head[8*slot +: 8] = buffer_q[8*(5'(read_pointer_q[4:0] + 5'(slot))) +: 8];
+      head[8*slot +: 8] = column_head[8*(3'(read_column + 3'(slot))) +: 8];
     end
   end
 
   // Room counts this cycle's step but not this cycle's pop, which keeps
   // the copy engine's select logic out of the path to sym_room.
-  logic [6:0] level_q;
-  logic [6:0] level_next;
-  logic [6:0] level_room;
+  logic [8:0] level_q;
+  logic [8:0] level_next;
+  logic [8:0] level_room;
 
-  assign level_next = level_q + 7'(step_count) - 7'(pop);
-  assign level_room = level_q + 7'(step_count);
+  assign level_next = level_q + 9'(step_count) - 9'(pop);
+  assign level_room = level_q + 9'(step_count);
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
@@ -97,14 +114,14 @@ module dcmp_literal_buffer #(
       room <= 1'b0;
     end else begin
       level_q <= level_next;
-      room <= level_room <= 7'(BUFFER_BYTES - 4 * LANES);
+      room <= level_room <= 9'(BUFFER_BYTES - 4 * LANES);
     end
   end
 
   // the front keeps to the room it was given
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (level_q <= 7'(BUFFER_BYTES));
+      assert (level_q <= 9'(BUFFER_BYTES));
     end
   end
 

@@ -142,7 +142,7 @@ module dcmp_token_sequencer #(
       room <= 1'b0;
     end else begin
       level_q <= level_next;
-      room <= (level_room <= 9'(STORE_BYTES - 4 * LANES)) && (header_count_q + 3'(blk_valid) <= 3'd1);
+      room <= (level_room <= 9'(STORE_BYTES - 4 * LANES)) && (header_count_q + 3'(blk_valid) <= 3'd2);
     end
   end
 
