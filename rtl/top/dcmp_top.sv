@@ -1,6 +1,4 @@
-module dcmp_top #(
-  parameter int LANES = 2
-) (
+module dcmp_top (
   input  logic         clk,
   input  logic         rst_n,
 
@@ -458,7 +456,7 @@ module dcmp_top #(
     slice_rst_n <= {8{core_rst_n}};
   end
 
-  dcmp_slice #(.LANES(LANES)) u_slice0 (
+  dcmp_slice u_slice0 (
     .clk(clk),
     .rst_n(slice_rst_n[0]),
     .in_valid(in_valid[0]),
@@ -486,7 +484,7 @@ module dcmp_top #(
     .scan_out(scan_out[3:0])
   );
 
-  dcmp_slice #(.LANES(LANES)) u_slice1 (
+  dcmp_slice u_slice1 (
     .clk(clk),
     .rst_n(slice_rst_n[1]),
     .in_valid(in_valid[1]),
@@ -514,7 +512,7 @@ module dcmp_top #(
     .scan_out(scan_out[7:4])
   );
 
-  dcmp_slice #(.LANES(LANES)) u_slice2 (
+  dcmp_slice u_slice2 (
     .clk(clk),
     .rst_n(slice_rst_n[2]),
     .in_valid(in_valid[2]),
@@ -542,7 +540,7 @@ module dcmp_top #(
     .scan_out(scan_out[11:8])
   );
 
-  dcmp_slice #(.LANES(LANES)) u_slice3 (
+  dcmp_slice u_slice3 (
     .clk(clk),
     .rst_n(slice_rst_n[3]),
     .in_valid(in_valid[3]),
@@ -570,7 +568,7 @@ module dcmp_top #(
     .scan_out(scan_out[15:12])
   );
 
-  dcmp_slice #(.LANES(LANES)) u_slice4 (
+  dcmp_slice u_slice4 (
     .clk(clk),
     .rst_n(slice_rst_n[4]),
     .in_valid(in_valid[4]),
@@ -598,7 +596,7 @@ module dcmp_top #(
     .scan_out(scan_out[19:16])
   );
 
-  dcmp_slice #(.LANES(LANES)) u_slice5 (
+  dcmp_slice u_slice5 (
     .clk(clk),
     .rst_n(slice_rst_n[5]),
     .in_valid(in_valid[5]),
@@ -626,7 +624,7 @@ module dcmp_top #(
     .scan_out(scan_out[23:20])
   );
 
-  dcmp_slice #(.LANES(LANES)) u_slice6 (
+  dcmp_slice u_slice6 (
     .clk(clk),
     .rst_n(slice_rst_n[6]),
     .in_valid(in_valid[6]),
@@ -654,7 +652,7 @@ module dcmp_top #(
     .scan_out(scan_out[27:24])
   );
 
-  dcmp_slice #(.LANES(LANES)) u_slice7 (
+  dcmp_slice u_slice7 (
     .clk(clk),
     .rst_n(slice_rst_n[7]),
     .in_valid(in_valid[7]),

@@ -1,0 +1,34 @@
+rtl/common/dcmp_clock_gate.sv
+rtl/common/dcmp_reset_sync.sv
+rtl/common/dcmp_sram.sv
+rtl/common/dcmp_sync.sv
+rtl/slice/dcmp_back.sv
+rtl/slice/dcmp_copy_engine.sv
+rtl/slice/dcmp_history.sv
+rtl/slice/dcmp_input_fifo.sv
+rtl/slice/dcmp_lane.sv
+rtl/slice/dcmp_lane_control.sv
+rtl/slice/dcmp_line_buffer.sv
+rtl/slice/dcmp_literal_buffer.sv
+rtl/slice/dcmp_mbist.sv
+rtl/slice/dcmp_slice.sv
+rtl/slice/dcmp_stream_control.sv
+rtl/slice/dcmp_table_builder.sv
+rtl/slice/dcmp_table_expand.sv
+rtl/slice/dcmp_token_sequencer.sv
+rtl/slice/dcmp_word_router.sv
+rtl/top/dcmp_apb_regs.sv
+rtl/top/dcmp_async_fifo.sv
+rtl/top/dcmp_axi_read.sv
+rtl/top/dcmp_axi_write.sv
+rtl/top/dcmp_dispatch.sv
+rtl/top/dcmp_mbist_control.sv
+rtl/top/dcmp_queue_hold.sv
+rtl/top/dcmp_tap.sv
+rtl/top/dcmp_top.sv
+tb/models/fakeram_256x64.sv
+tb/models/ICGx1_ASAP7_75t_R.sv
+tb/dcmp_axi_memory.sv
+tb/dcmp_axi_checker.sv
+tb/dcmp_apb_checker.sv
+tb/dcmp_tb.sv

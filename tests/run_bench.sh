@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# Build the top-level testbench and run every run of it.
+# usage: tests/run_bench.sh [run ...]
+set -u
+cd "$(dirname "$0")/.."
+
+build=${BENCH_BUILD:-build/bench}
+jobs=${BENCH_JOBS:-2}
+period_ns=${PERIOD_NS:-1.176}
+if [ $# -gt 0 ]; then
+  runs=("$@")
+else
+  runs=(mix virus errors short latency rst_core rst_apb jtag mbist)
+fi
+
+mkdir -p "$build"
+files=$(sed -e 's://.*$::' tb/dcmp_tb.f | xargs)
+if ! verilator --binary --timing -Wno-fatal --top-module dcmp_tb -Mdir "$build/obj" -j "$jobs" \
+     $files > "$build/build.log" 2>&1; then
+  echo "build failed, see $build/build.log"
+  echo "0 passed, ${#runs[@]} failed"
+  exit 1
+fi
+
+passed=0
+failed=0
+total_start=$(date +%s.%N)
+for run in "${runs[@]}"; do
+  log="$build/$run.log"
+  start=$(date +%s.%N)
+  timeout 600 "$build/obj/Vdcmp_tb" "+test=$run" "+period_ns=$period_ns" > "$log" 2>&1
+  status=$?
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+
+  # the simulator's own report lines start with a dash and follow the bench's last line
+  last=$(grep -v '^- ' "$log" | tail -n 1)
+  if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' "$log"; then
+    verdict=pass
+    passed=$((passed + 1))
+  else
+    verdict=FAIL
+    failed=$((failed + 1))
+  fi
+  figure=$(grep '^FIGURE' "$log" | tr '\n' ' ')
+  printf '%-9s %-4s %6.1f s  %s\n' "$run" "$verdict" "$seconds" "$figure"
+done
+total=$(echo "$(date +%s.%N) - $total_start" | bc)
+printf 'all runs %.1f s\n' "$total"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
