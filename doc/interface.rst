@@ -89,7 +89,8 @@ port                  dir   width description
 ``apb_paddr``         in    12    byte address; bits 1:0 are ignored
 ``apb_pwdata``        in    32
 ``apb_prdata``        out   32
-``apb_pready``        out   1     always 1 (no wait states)
+``apb_pready``        out   1     1 in every access phase, except while the APB side
+                                  is still leaving reset
 ``apb_pslverr``       out   1
 ``irq``               out   1     level interrupt
 ===================== ===== ===== ==================================================
@@ -153,8 +154,11 @@ Meeting requests
   answers PSLVERR, and leaves ``POP_BYTES`` unchanged.
 - While either reset is in progress (``rst_n`` low, ``presetn`` low, or
   either not yet released into both clock domains), ``PUSH`` and ``POP``
-  answer PSLVERR and change nothing. The other registers answer normally
-  once ``presetn`` is released.
+  answer PSLVERR and change nothing. The APB side leaves reset two
+  ``pclk`` cycles after ``presetn`` rises. An access that starts before
+  then waits in its access phase with ``apb_pready`` low and then
+  completes normally, so an access in the first cycle after ``presetn``
+  rises is neither lost nor refused.
 - ``PUSH`` and ``POP`` work again about 110 ns after the later reset ends.
   ``STATUS`` bit 17 is low from then on.
 - ``irq`` is high while ``CTRL`` bit 0 is set and the completion queue

@@ -630,8 +630,11 @@ A request is judged once, when the core clock sees it. It is refused if
 a slice is busy, a descriptor waits in the queue or the dispatcher, or a
 slice's transfers have not drained. An accepted request holds every
 slice's ``mbist_req`` high until it is withdrawn. ``done`` rises when
-every slice acknowledges, and after a withdrawal dispatch resumes once
-every acknowledge has fallen. A request that is still set in the TAP
+every slice acknowledges. A slice stops a March C- that is withdrawn
+midway and returns to idle. After a withdrawal dispatch resumes once
+every acknowledge has fallen and at least eight cycles have passed, which
+covers the slices' port registers, so no stream start can reach a slice
+that is still leaving the test. A request that is still set in the TAP
 after ``rst_n`` alone is judged again and normally starts a new run.
 
 Test-Logic-Reset, entered by ``trst_n`` or by TMS, withdraws the
@@ -643,7 +646,7 @@ from before ``done`` rises.
 
 Outputs that never change are tied: ``axi_rd_arsize``,
 ``axi_rd_arburst``, ``axi_wr_awsize``, ``axi_wr_awburst``,
-``apb_pready``, the unused upper bits of the burst lengths, the aligned
+the unused upper bits of the burst lengths, the aligned
 low address bits and ``scan_out[37:32]``, which the flow connects to the
 top's own chains.
 

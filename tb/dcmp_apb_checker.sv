@@ -16,6 +16,7 @@ module dcmp_apb_checker (
 );
 
   int reset_edges = 0;
+  int live_edges = 0;
   bit setup = 0;
   logic [44:0] setup_held;
 
@@ -42,6 +43,12 @@ module dcmp_apb_checker (
       violation("irq not low during reset");
 
     if (!presetn) begin
+      live_edges = 0;
+    end else if (live_edges < 1000) begin
+      live_edges++;
+    end
+
+    if (!presetn) begin
       setup = 0;
     end else if (enable) begin
       if ($isunknown(irq))
@@ -55,17 +62,20 @@ module dcmp_apb_checker (
           violation("access phase without a setup phase");
         else if ({pwrite, paddr, pwdata} !== setup_held)
           violation("transfer changed between setup and access");
-        if (pready !== 1'b1)
+        // pready may stay low only while the APB side is still leaving reset
+        if (pready !== 1'b1 && live_edges > 4)
           violation("pready low in an access phase");
-        if ($isunknown(pslverr))
+        if (pready === 1'b1 && $isunknown(pslverr))
           violation("unknown pslverr");
-        if (pwrite === 1'b0 && $isunknown(prdata))
+        if (pready === 1'b1 && pwrite === 1'b0 && $isunknown(prdata))
           violation($sformatf("unknown prdata at %h", paddr));
       end
       if (psel === 1'b0 && penable === 1'b1)
         violation("penable without psel");
-      setup = psel === 1'b1 && penable === 1'b0;
-      setup_held = {pwrite, paddr, pwdata};
+      if (!(psel === 1'b1 && penable === 1'b1 && pready !== 1'b1)) begin
+        setup = psel === 1'b1 && penable === 1'b0;
+        setup_held = {pwrite, paddr, pwdata};
+      end
     end
   end
 

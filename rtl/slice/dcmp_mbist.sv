@@ -92,8 +92,12 @@ module dcmp_mbist #(
           end
         end
 
+        // a request withdrawn midway stops the test
         MARCH: begin
-          if (element_reads && element_writes && !write_half) begin
+          if (!request) begin
+            phase <= READY;
+            fail <= 1'b0;
+          end else if (element_reads && element_writes && !write_half) begin
             write_half <= 1'b1;
           end else begin
             write_half <= 1'b0;
@@ -111,7 +115,7 @@ module dcmp_mbist #(
 
         // the last read is compared in this cycle
         FINISH: begin
-          phase <= DONE;
+          phase <= request ? DONE : READY;
         end
 
         DONE: begin

@@ -8,6 +8,7 @@ module dcmp_apb_regs (
   input  logic [11:0]  apb_paddr,
   input  logic [31:0]  apb_pwdata,
   output logic [31:0]  apb_prdata,
+  output logic         apb_pready,
   output logic         apb_pslverr,
   output logic         irq,
 
@@ -51,6 +52,7 @@ module dcmp_apb_regs (
   logic [31:0] pop_bytes;
 
   logic        setup;
+  logic        acted;
   logic [9:0]  word_address;
   logic        write_access;
   logic        read_access;
@@ -59,9 +61,10 @@ module dcmp_apb_regs (
   logic [31:0] status;
   logic [31:0] read_value;
 
-  // Every access acts at the end of its setup cycle and the answer is registered for the access cycle, so
-  // prdata and pslverr come from flops.
-  assign setup = apb_psel & ~apb_penable;
+  // An access acts once, at the end of its first cycle outside reset, and its answer is registered for the
+  // access phase, so prdata and pslverr come from flops. An access that starts while the reset is still
+  // being released waits in its access phase with pready low.
+  assign setup = apb_psel & ~acted;
   assign word_address = apb_paddr[11:2];
   assign write_access = setup & apb_pwrite;
   assign read_access = setup & ~apb_pwrite;
@@ -136,6 +139,18 @@ module dcmp_apb_regs (
       pop_bytes <= done_data[51:20];
     end
   end
+
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      acted <= 1'b0;
+    end else if (apb_psel & apb_penable & acted) begin
+      acted <= 1'b0;
+    end else if (apb_psel) begin
+      acted <= 1'b1;
+    end
+  end
+
+  assign apb_pready = acted;
 
   // answer for the access cycle
   always_ff @(posedge pclk) begin

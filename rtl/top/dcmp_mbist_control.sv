@@ -27,6 +27,7 @@ module dcmp_mbist_control (
   state_t     state;
   logic [7:0] ack_q;
   logic [7:0] fail_q;
+  logic [2:0] withdraw_wait;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -71,13 +72,25 @@ module dcmp_mbist_control (
             state <= IDLE;
           end
         end
+        // A test stopped midway shows no acknowledge, so the wait also covers the slices' own port
+        // registers before dispatch may start them.
         WITHDRAW: begin
-          if (ack_q == 8'd0) begin
+          if (ack_q == 8'd0 && withdraw_wait == 3'd7) begin
             state <= IDLE;
           end
         end
         default: state <= IDLE;
       endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      withdraw_wait <= 3'd0;
+    end else if (state != WITHDRAW) begin
+      withdraw_wait <= 3'd0;
+    end else if (withdraw_wait != 3'd7) begin
+      withdraw_wait <= withdraw_wait + 3'd1;
     end
   end
 

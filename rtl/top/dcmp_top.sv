@@ -237,6 +237,7 @@ module dcmp_top (
     .apb_paddr(apb_paddr),
     .apb_pwdata(apb_pwdata),
     .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
     .apb_pslverr(apb_pslverr),
     .irq(irq),
     .queues_live(queues_live),
@@ -253,7 +254,6 @@ module dcmp_top (
     .mbist_active(mbist_active_at_apb)
   );
 
-  assign apb_pready = 1'b1;
 
   // dispatcher
   logic             pending;
