@@ -26,8 +26,8 @@ Core clock and reset
 port            dir   width description
 =============== ===== ===== ======================================================
 ``clk``         in    1     core clock, 850 MHz (1.176 ns)
-``rst_n``       in    1     core reset, active low, asserted asynchronously; it is
-                            the AXI ARESETn shared with the fabric
+``rst_n``       in    1     core reset, active low, asserted asynchronously. It is
+                            the AXI ARESETn shared with the fabric.
 =============== ===== ===== ======================================================
 
 AXI4 read master (``clk``)
@@ -44,8 +44,8 @@ port                  dir   width description
 ``axi_rd_arvalid``    out   1
 ``axi_rd_arready``    in    1
 ``axi_rd_rid``        in    3     slice index
-``axi_rd_rdata``      in    256   beat data; bytes 0 to 15 are the earlier word
-``axi_rd_rresp``      in    2     OKAY (0) or an error (2, 3); EXOKAY is an error
+``axi_rd_rdata``      in    256   beat data, the earlier word in bytes 0 to 15
+``axi_rd_rresp``      in    2     OKAY (0) or an error (2, 3), EXOKAY counted as an error
 ``axi_rd_rlast``      in    1
 ``axi_rd_rvalid``     in    1
 ``axi_rd_rready``     out   1
@@ -65,7 +65,7 @@ port                  dir   width description
 ``axi_wr_awvalid``    out   1
 ``axi_wr_awready``    in    1
 ``axi_wr_wdata``      out   512   two lines, the earlier in bytes 0 to 31
-``axi_wr_wstrb``      out   64    byte enables; low past the end of the output
+``axi_wr_wstrb``      out   64    byte enables, low past the end of the output
 ``axi_wr_wlast``      out   1
 ``axi_wr_wvalid``     out   1
 ``axi_wr_wready``     in    1
@@ -86,7 +86,7 @@ port                  dir   width description
 ``apb_psel``          in    1
 ``apb_penable``       in    1
 ``apb_pwrite``        in    1
-``apb_paddr``         in    12    byte address; bits 1:0 are ignored
+``apb_paddr``         in    12    byte address, bits 1:0 ignored
 ``apb_pwdata``        in    32
 ``apb_prdata``        out   32
 ``apb_pready``        out   1     1 in every access phase, except while the APB side
@@ -127,8 +127,8 @@ offset  name           kind description
 ======= ============== ==== ==========================================================
 0x000   ``ID``         RO   0x4443_4D50
 0x004   ``CTRL``       RW   bit 0: interrupt enable (reset 0)
-0x008   ``STATUS``     RO   bits 3:0 descriptor queue level; bits 7:4 completion queue
-                            level; bits 15:8 busy slices; bit 16 MBIST active;
+0x008   ``STATUS``     RO   bits 3:0 descriptor queue level, bits 7:4 completion queue
+                            level, bits 15:8 busy slices, bit 16 MBIST active,
                             bit 17 core side of the queues held
 0x010   ``SRC_LO``     RW   source address bits 31:0
 0x014   ``SRC_HI``     RW   source address bits 39:32 in bits 7:0
@@ -158,7 +158,8 @@ Meeting requests
   ``pclk`` cycles after ``presetn`` rises. An access that starts before
   then waits in its access phase with ``apb_pready`` low and then
   completes normally, so an access in the first cycle after ``presetn``
-  rises is neither lost nor refused.
+  rises is never lost. ``PUSH`` and ``POP`` in such an access still answer
+  PSLVERR, as above.
 - ``PUSH`` and ``POP`` work again about 110 ns after the later reset ends.
   ``STATUS`` bit 17 is low from then on.
 - ``irq`` is high while ``CTRL`` bit 0 is set and the completion queue
@@ -168,28 +169,33 @@ Descriptor and completion
 -------------------------
 
 A descriptor holds the source and destination addresses, the input
-length, the output limit and the tag. The dispatcher checks it before the
-stream starts. The source and destination must be 128-byte aligned and the
-input length a multiple of 16; otherwise the stream ends at dispatch with
-code 13 and no AXI transfer.
+length, the output limit and the tag. The source and destination must be
+128-byte aligned and the input length a multiple of 16. This is checked
+when the descriptor is pushed. A descriptor that fails the check takes no
+slice, makes no AXI transfer and ends with code 13.
 
 Each stream ends with one completion entry: the tag, a 4-bit code and the
 number of output bytes written. An entry is posted only after the last
 write response of its stream. Completion entries follow the order in which
-streams end, which is free between slices.
+streams end, which is free between slices. Streams that finish in the
+same cycle post in order of slice index, and a descriptor that fails the
+alignment check posts ahead of them.
 
 ==== ===================================================================
 code meaning
 ==== ===================================================================
 0    decoded without error
-1    bad stream header (magic or lane count)
+1    bad stream header (magic, lane count, or an output length of 0)
 2    a frequency table does not sum to 512
-3    a block header breaks the block rules (token count above 64 or zero,
-     or a block that is not the last with fewer than 16 symbols)
+3    a block breaks the block rules: a token count above 64 or zero, a
+     block that is not the last with fewer than 16 symbols, token bytes
+     that end inside a sequence, or a literal-only sequence with a
+     nonzero match code
 4    the literal runs of a block do not sum to its literal count
 5    a bad match offset (0, above 8192, or reaching before the stream start)
 6    a final rANS state differs from its initial value
-7    the input ended early (a word was needed past the input length)
+7    the input ended early (a word was needed past the input length, or
+     the input is shorter than the 65 words of header and tables)
 8    the input ended late (words were left after the last symbol)
 9    the output would pass the descriptor's limit
 10   the decoded length differs from the header's output length
@@ -201,8 +207,8 @@ code meaning
 The number of output bytes written counts the bytes written with their
 strobes high, which never exceeds the output limit.
 
-When several errors meet in one stream, the first detected is reported;
-an AXI error response is reported in place of a decode error seen at or
+When several errors meet in one stream, the first detected is reported.
+An AXI error response is reported in place of a decode error seen at or
 after it.
 
 Test access port
@@ -241,40 +247,40 @@ Slice ports
 ``dcmp_slice`` is placed eight times. Every slice input is registered on
 entry and every output comes from a register.
 
-================ ===== ===== =============================================================
-port             dir   width description
-================ ===== ===== =============================================================
-``clk``          in    1     core clock
-``rst_n``        in    1     synchronous reset from the top, active low
-``in_valid``     in    1     a compressed word is offered
-``in_ready``     out   1     low during reset, else high while the FIFO has room
-``in_data``      in    128   the word
-``in_credit``    out   1     one cycle per word popped from the input FIFO
-``line_count``   out   3     completed lines held, 0 to 4
-``line_pop``     in    1     pops one line
-``line_valid``   out   1     the popped line is on ``line_data``, two cycles after the pop
-``line_data``    out   256   line data, byte 0 first
-``line_bytes``   out   6     valid bytes of the line, 0 to 32
-``line_last``    out   1     the last line of the stream
-``cmd_start``    in    1     one cycle: start a stream
-``cmd_in_words`` in    28    input length in words
-``cmd_out_limit`` in   32    output limit in bytes
-``cmd_abort``    in    1     one cycle: end the running stream
-``sts_done``     out   1     one cycle: the stream has ended
-``sts_code``     out   4     end code, valid with ``sts_done``
-``sts_bytes``    out   32    decoded bytes, valid with ``sts_done``
-``mbist_req``    in    1     level request for March C-
-``mbist_ack``    out   1     level acknowledge: the test has finished
-``mbist_fail``   out   1     valid while ``mbist_ack`` is high
-``scan_en``      in    1
-``scan_in``      in    4
-``scan_out``     out   4
-================ ===== ===== =============================================================
+================== ===== ===== =============================================================
+port               dir   width description
+================== ===== ===== =============================================================
+``clk``            in    1     core clock
+``rst_n``          in    1     synchronous reset from the top, active low
+``in_valid``       in    1     a compressed word is offered
+``in_ready``       out   1     low during reset, else high while the FIFO has room
+``in_data``        in    128   the word
+``in_credit``      out   1     one cycle per word popped from the input FIFO
+``line_count``     out   3     completed lines held, 0 to 4
+``line_pop``       in    1     pops one line
+``line_valid``     out   1     the popped line is on ``line_data``, two cycles after the pop
+``line_data``      out   256   line data, byte 0 first
+``line_bytes``     out   6     valid bytes of the line, 0 to 32
+``line_last``      out   1     the last line of the stream
+``cmd_start``      in    1     one cycle: start a stream
+``cmd_in_words``   in    28    input length in words
+``cmd_out_limit``  in    32    output limit in bytes
+``cmd_abort``      in    1     one cycle: end the running stream
+``sts_done``       out   1     one cycle: the stream has ended
+``sts_code``       out   4     end code, valid with ``sts_done``
+``sts_bytes``      out   32    decoded bytes, valid with ``sts_done``
+``mbist_req``      in    1     level request for March C-
+``mbist_ack``      out   1     level acknowledge: the test has finished
+``mbist_fail``     out   1     valid while ``mbist_ack`` is high
+``scan_en``        in    1
+``scan_in``        in    4
+``scan_out``       out   4
+================== ===== ===== =============================================================
 
 ``line_count`` at the port must show a pop no later than three cycles
 after the pop is at the port.
 
 The top issues input words only against credits (16 per slice), so
 ``in_ready`` is high whenever a word arrives outside reset. The top pops a
-line only while ``line_count`` shows one that it has not popped; pops may
+line only while ``line_count`` shows one that it has not popped. Pops may
 come back to back.

@@ -17,14 +17,14 @@ interface).
 Clocks, modes and resets
 ------------------------
 
-===== ======= =============================== ============================================
-clock port    period                          domain
-===== ======= =============================== ============================================
+===== ======== ============================== ==========================================
+clock port     period                         domain
+===== ======== ============================== ==========================================
 core  ``clk``  1.176 ns (850 MHz)             slices, dispatch, AXI masters, MBIST
 APB   ``pclk`` 10 ns, asynchronous to ``clk`` APB registers, descriptor write side,
                                               completion read side
 TAP   ``tck``  20 ns, asynchronous            test access port
-===== ======= =============================== ============================================
+===== ======== ============================== ==========================================
 
 The engine has two modes. In ``func`` the clocks run as above. In
 ``shift`` every clock runs at 10 ns from the tester and ``scan_en`` is
@@ -115,15 +115,16 @@ Stream header
 
 Word 0 is the stream header.
 
-======= ===== ===============================================================
-bytes   field value
-======= ===== ===============================================================
-0 to 3  magic 0x504D_4344 (the ASCII characters ``DCMP``)
-4       lanes lane count the stream was encoded for; must equal ``LANES``
-5 to 7        zero
-8 to 11 size  output length in bytes, at least 1 (0 gives code 1)
-12 to 15      zero
-======= ===== ===============================================================
+======== ===== ==============================================================
+bytes    field value
+======== ===== ==============================================================
+0 to 3   magic 0x504D_4344 (the ASCII characters ``DCMP``)
+4        lanes lane count the stream was encoded for, which must equal
+               ``LANES``
+5 to 7         zero
+8 to 11  size  output length in bytes, at least 1 (0 gives code 1)
+12 to 15       zero
+======== ===== ==============================================================
 
 A wrong magic or lane count ends the stream with code 1. An output length
 above the descriptor's output limit ends it with code 9 before any output
@@ -201,7 +202,7 @@ byte  field
 ===== ================================================================
 0     token symbol count, 1 to 64
 1, 2  literal symbol count, a 16-bit number
-3     bit 0: last block; bits 7:1 zero
+3     bit 0 last block, bits 7:1 zero
 ===== ================================================================
 
 A token count of 0 or above 64 ends the stream with code 3. Every block
@@ -237,9 +238,9 @@ Each lane reads its own byte sub-stream, in this order:
 #. its four initial states, 4 bytes each, little-endian, state 0 first
 #. in lane 0 only, the header of block 0
 #. for each step *t*: in lane 0 only, when step *t* holds the first
-   symbol of a block *k* that is not the last, the header of block *k* + 1;
-   then the renormalization bytes of the lane's symbol in step *t*, if any,
-   the more significant byte first
+   symbol of a block *k* that is not the last, the header of block
+   *k* + 1, and then the renormalization bytes of the lane's symbol in
+   step *t*, if any, the more significant byte first
 
 So the header of the next block is known several steps before that block
 starts, and every table read knows its alphabet from counters.
@@ -271,27 +272,28 @@ the number of bytes written.
 Slice
 -----
 
-============== ===========================================================
-unit           function
-============== ===========================================================
-input buffer   16 x 128-bit FIFO behind the ``in_`` port, a credit to the
-               top for each word popped; header parser and word router to
-               the lanes and the table builder; drops every word that
-               arrives after its stream has ended
-table builder  expands the two frequency tables into the four decode
-               tables
-rANS lane      four interleaved states in a four-stage loop: table read,
-(``LANES``)    multiply 1, multiply 2, add and renormalize
-token          holds the raw token bytes of two blocks (2 x 64 bytes),
-sequencer      parses them into literal runs and matches, checks offsets
-               and run sums
-literal buffer merges the lanes' literals in symbol order and feeds eight
-               bytes a cycle
-copy engine    writes literal runs and resolves matches at eight bytes a
-               cycle into 32-byte lines
-line buffer    four 256-bit lines behind the ``line_`` pull port
-MBIST          March C- on all eight SRAMs in parallel, at speed on ``clk``
-============== ===========================================================
+=============== ===========================================================
+unit            function
+=============== ===========================================================
+input buffer    16 x 128-bit FIFO behind the ``in_`` port, with a credit to
+                the top for each word popped. It holds the header parser
+                and the word router to the lanes and the table builder, and
+                it drops every word that arrives after its stream has ended.
+table builder   expands the two frequency tables into the four decode
+                tables
+rANS lanes      ``LANES`` lanes, each with four interleaved states in a
+                four-stage loop (table read, multiply 1, multiply 2, add
+                and renormalize)
+token sequencer holds the raw token bytes of two blocks (2 x 64 bytes),
+                parses them into literal runs and matches, and checks
+                offsets and run sums
+literal buffer  merges the lanes' literals in symbol order and feeds eight
+                bytes a cycle
+copy engine     writes literal runs and resolves matches at eight bytes a
+                cycle into 32-byte lines
+line buffer     four 256-bit lines behind the ``line_`` pull port
+MBIST           March C- on all eight SRAMs in parallel, at speed on ``clk``
+=============== ===========================================================
 
 Decode loop
 ~~~~~~~~~~~
@@ -305,15 +307,15 @@ beside its table macros. The lanes advance in lockstep.
 ============== ==============================================================
 stage          work
 ============== ==============================================================
-table read     the state register; bits 8:1 of the state address both tables
-               of the lane through a copy of the address register beside
-               each macro, and the table of the step's alphabet is read
+table read     the state register, whose bits 8:1 address both tables of the
+               lane through a copy of the address register beside each
+               macro. The table of the step's alphabet is read.
 multiply 1     the slot select by state bit 0, and the ten partial products
                of frequency and state bits 31:9, reduced to two rows
 multiply 2     the sum of the two rows and of slot minus cumulative start
 renormalize    up to two bytes from the lane's buffer, and up to four more
-               in lane 0 for a block header; the result returns to the first
-               stage
+               in lane 0 for a block header. The result returns to the first
+               stage.
 ============== ==============================================================
 
 The alphabet and the symbol flags of a step are registered with the state
@@ -535,28 +537,27 @@ value while ``ce_in`` is low. The contents start unknown.
 Top
 ---
 
-============== ==============================================================
-unit           function
-============== ==============================================================
-APB slave      registers, descriptor push, completion pop, interrupt
-descriptor     8-entry asynchronous FIFO, ``pclk`` to ``clk``
-queue
-dispatcher     gives each descriptor to an idle slice, round robin, and holds
-               the state of each slice's stream
-AXI read       ARID = slice index; bursts of up to four beats, issued only
-master         against the slice's free credits, the last one shortened to
-               the input length; a two-beat skid at the input register and a
-               256-bit staging register per slice, which splits each beat
-               into two words; ``axi_rd_rready`` falls while the addressed
-               slice's staging register is full
-AXI write      AWID = slice index; two-beat bursts of four lines pulled from
-master         one slice; a two-beat W skid; never writes past the
-               descriptor's output limit
-completion     8-entry asynchronous FIFO, ``clk`` to ``pclk``; an entry is
-queue          posted only after its stream's last write response
-TAP            IEEE 1149.1 controller with IDCODE, BYPASS, MBIST control and
-               MBIST status
-============== ==============================================================
+================= ============================================================
+unit              function
+================= ============================================================
+APB slave         registers, descriptor push, completion pop, interrupt
+descriptor queue  8-entry asynchronous FIFO, ``pclk`` to ``clk``
+dispatcher        gives each descriptor to an idle slice, round robin, and
+                  holds the state of each slice's stream
+AXI read master   ARID = slice index. Bursts of up to four beats are issued
+                  only against the slice's free credits, the last one
+                  shortened to the input length. A two-beat skid sits at the
+                  input register, and a 256-bit staging register per slice
+                  splits each beat into two words. ``axi_rd_rready`` falls
+                  while the addressed slice's staging register is full.
+AXI write master  AWID = slice index. Two-beat bursts of four lines are
+                  pulled from one slice through a two-beat W skid, and no
+                  write passes the descriptor's output limit.
+completion queue  8-entry asynchronous FIFO, ``clk`` to ``pclk``. An entry is
+                  posted only after its stream's last write response.
+TAP               IEEE 1149.1 controller with IDCODE, BYPASS, MBIST control
+                  and MBIST status
+================= ============================================================
 
 A slice starts its next stream only when the top's credit count for it is
 back at full (every word issued has reached the slice and been popped)
@@ -650,8 +651,123 @@ the unused upper bits of the burst lengths, the aligned
 low address bits and ``scan_out[37:32]``, which the flow connects to the
 top's own chains.
 
+Floorplan
+---------
+
+The slice is a rectangle 1.5 times taller than wide at 54% utilization,
+counted as standard cells and macros over the core. Its core area is the
+synthesized cell area plus 20% for scan, the clock tree and repair, plus
+the eight macros of 16.72 x 42.0 um (702.2 um2 each), all over 0.54. The
+floorplan script computes the outline from the netlist at every run. The
+first full synthesis gave 5,298 um2 of cells and a core of 120.96 x
+183.60 um, against the plan's 111.8 x 167.7 um.
+
+The history banks stand in a row along the south edge and the decode
+tables along the north edge. Every ``fakeram_256x64`` pin lies on one long
+side on M4, so within a row two pairs of macros face each other across a
+channel of about 10 um, one macro of a pair mirrored. The copy engine
+sits next to the banks and each lane next to its two tables. The west pair
+is flush with the west edge, and the east edge is left for the pins, which
+would be cut off behind a macro flush with that edge.
+
+The slice routes on M1 to M6 and leaves one third of its M6 tracks to the
+top, as two horizontal bands of one sixth of the tracks each, one over each
+macro row, at the same heights in every slice. With the M6 pitch of
+0.064 um the first outline has 2,936 tracks, so each band is 490 tracks or
+31.4 um high. Each band starts at least one M6 strap pitch in from the
+short edge, and the slice's M6 straps run on both sides of it, so the
+cells and SRAMs under a band are fed over M5 from both sides. No slice
+shape lies on M6 inside a band, and the abstract has no M6 obstruction
+there. The bands lie symmetrically, so a slice mirrored north to south
+keeps them.
+
+The slice pins are on the east edge, on M4.
+
+========================================================== ======= ===============================
+pin group                                                  signals height
+========================================================== ======= ===============================
+``in_``, ``cmd_``, ``sts_``, ``mbist_``, scan, ``rst_n``   243     inside the north (table) band
+``line_``                                                  268     inside the south (history) band
+``clk``                                                    1       between the bands
+========================================================== ======= ===============================
+
+Over an inner slice, the bands carry the outer slice's buses to the spine:
+at most 268 signals in a band of 490 tracks.
+
+The top has two rows of four slices. West slices are placed in R0 and
+east slices mirrored (MY), so that every slice's pins face the spine at the
+centre. The channels between slices are at most 10 um. The spine is about
+60 um wide, which the roughly 1,000 AXI pins at its south end need on M3,
+M5 and M7. Its per-slice interface registers stand at the heights of each
+slice's pin bands. The die follows from the slice outline: four slice
+widths, the spine, two channels and the edge margins across, two slice
+heights and a channel up. Top signals route up to M7, and M8 and M9 carry
+only power. The AXI ports are on the south edge, APB and ``irq`` on the
+west edge, the TAP and scan ports on the north edge, and ``clk`` and
+``rst_n`` at the south end of the spine.
+
+Port budgets
+------------
+
+============================ ======================= ===============================
+interface                    outside the block       inside the block
+============================ ======================= ===============================
+AXI inputs                   530 ps                  646 ps less uncertainty and setup
+AXI outputs                  590 ps                  586 ps less uncertainty
+APB, ``irq``                 4.0 ns of 10 ns         6.0 ns
+slice ports (slice view)     70%, 823 ps             30%, 353 ps
+============================ ======================= ===============================
+
+Every AXI output comes from a register and every AXI input goes into one.
+Slice outputs are timed against 30 fF, the load of an outer slice's
+170 um of M6 to the spine, and slice inputs against the top's BUFx4
+driver. Every top port is timed against a BUFx4 driver and 10 fF.
+
+Clock tree
+----------
+
+The ``clk`` pin is at the south end of the spine. The top's tree runs a
+trunk up the spine and branches at each row to the slices' clock pins and
+to the spine's flops. The slices are identical, so their insertion delays
+match, and the top delays its own port registers by the same amount. Skew
+is held to 80 ps within a slice over all sinks, SRAM clock pins included,
+and to 100 ps across the engine, measured by flat timing. ``pclk`` and
+``tck`` clock only the top's APB and TAP logic.
+
+Power grid and IR drop
+----------------------
+
+Supply enters from the package's bump array at 50 um pitch over the whole
+engine, VDD and VSS alternating, into M8 and M9. The sign-off feed points
+are the M9 strap points under each 16 um bump pad, not the whole strap.
+
+The limit is 3% per rail at 1.25 times the power-virus power. Static drop
+is linear in current, so this is 2.4% at the virus power that the power
+check computes. It is shared out between the levels, because their drops
+add.
+
+===================== ================= ============================
+level                 share at 1.25 x   grid
+===================== ================= ============================
+slice                 0.6%              M1 and M2 rails, M5 straps,
+                                        M6 straps outside the bands,
+                                        supply pins on M6
+top                   1.8%              M7 straps on the slices' M6
+                                        straps, M8 and M9 under the
+                                        bumps
+===================== ================= ============================
+
+The power virus is the ``virus`` run of the bench. Every SRAM counts
+1.2 mW in every cycle. The SRAM Liberty carries power tables of its own
+(1.345 pJ a clock edge), so the flow and the sign-off use a copy without
+its power and leakage tables, with timing unchanged, named as the macro's
+typical view only. That view keeps the 10% derate for a typical-only view.
+Hot spots are cleared with added straps and vias and by spreading clock
+buffers, and the flat analysis with the slice grids in place writes a
+drop map of each hot spot before and after.
+
 Testbench memory model
-~~~~~~~~~~~~~~~~~~~~~~
+----------------------
 
 The top-level testbench serves reads with a latency of 40 ``clk`` cycles
 from the AR handshake to the first beat, one beat a cycle, bursts in the

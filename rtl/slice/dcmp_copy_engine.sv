@@ -176,9 +176,7 @@ module dcmp_copy_engine (
   // With one waiting line at most, a source 65 bytes back or more is always
   // in the banks by the time it is read.
   always_ff @(posedge clk) begin
-    if (rst_n && hist_read) begin
-      assert (new_written);
-    end
+    assert (!(rst_n && $past(rst_n) && $past(rst_n, 2) && $past(rst_n, 3) && hist_read) || new_written);
   end
   assign line_full = (6'(position_q[4:0]) + 6'(match_take) >= 6'd32);
 

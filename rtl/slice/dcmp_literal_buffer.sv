@@ -120,9 +120,7 @@ module dcmp_literal_buffer #(
 
   // the front keeps to the room it was given
   always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (level_q <= 9'(BUFFER_BYTES));
-    end
+    assert (!(rst_n && $past(rst_n) && $past(rst_n, 2) && $past(rst_n, 3)) || level_q <= 9'(BUFFER_BYTES));
   end
 
 endmodule

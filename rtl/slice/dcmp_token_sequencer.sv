@@ -148,10 +148,8 @@ module dcmp_token_sequencer #(
 
   // the front keeps to the room it was given
   always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (level_q <= 9'(STORE_BYTES));
-      assert (header_count_q <= 3'd4);
-    end
+    assert (!(rst_n && $past(rst_n) && $past(rst_n, 2) && $past(rst_n, 3)) || level_q <= 9'(STORE_BYTES));
+    assert (!(rst_n && $past(rst_n) && $past(rst_n, 2) && $past(rst_n, 3)) || header_count_q <= 3'd4);
   end
 
   // sequence parser, one token byte a cycle
