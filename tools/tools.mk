@@ -19,3 +19,13 @@ SIM = $(SIM_TOOL) sim
 EQUIV_RUN = tools/equiv.sh
 
 TOOLS_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) --version; $(SIM_TOOL) --version; $(EQUIV_TOOL) --version
+
+# clock tree: skew bounded, so that the builder does not spend it on timing
+CTS_ARGS = -max_skew 60
+
+# every tool present
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQUIV_TOOL); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
