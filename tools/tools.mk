@@ -29,3 +29,6 @@ tools-check:
 	@for tool in $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQUIV_TOOL); do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
+
+# one bench in the simulator: rtl or netlist, top, file list, log, plusargs
+SIM_RUN = tools/sim.sh

@@ -1,0 +1,16 @@
+#!/usr/bin/env bash
+# Compiles and runs one bench in the four-state simulator. Netlists run
+# without their cells' timing.
+# usage: tools/sim.sh rtl|netlist TOP FILE_LIST LOG [PLUSARG ...]
+set -u
+kind=$1
+top=$2
+list=$3
+log=$4
+shift 4
+
+options=(sim --top "$top" -f "$list" --timescale 1ns/1ps --threads "${THREADS:-4}")
+if [ "$kind" = netlist ]; then
+  options+=(-nospecify)
+fi
+poppy "${options[@]}" "$@" > "$log" 2>&1
