@@ -467,8 +467,17 @@ module dcmp_axi_write (
     .clk_gated(w_clk)
   );
 
+  // wlast is a control output and resets like wvalid, while data and strobes need no reset
   always_ff @(posedge w_clk) begin
-    {axi_wr_wlast, axi_wr_wstrb, axi_wr_wdata} <= skid_pop ? skid_entry[skid_read_slot] : beat;
+    if (!rst_n) begin
+      axi_wr_wlast <= 1'b0;
+    end else begin
+      axi_wr_wlast <= skid_pop ? skid_entry[skid_read_slot][576] : beat[576];
+    end
+  end
+
+  always_ff @(posedge w_clk) begin
+    {axi_wr_wstrb, axi_wr_wdata} <= skid_pop ? skid_entry[skid_read_slot][575:0] : beat[575:0];
   end
 
   // B input register
