@@ -93,7 +93,8 @@
   "spec": "doc/specification.rst",
   "model": "model/dcmp/decoder.py",
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "dcmp_slice"
   ],
   "platform": "asap7",
   "flow": {
