@@ -20,6 +20,18 @@ SLOW_LIBS := $(foreach vt,$(VT_FLAVORS),\
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz)
+FAST_LIBS := $(foreach vt,$(VT_FLAVORS),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_FF_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_FF_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_FF_nldm_211120.lib.gz)
+TYP_LIBS := $(foreach vt,$(VT_FLAVORS),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_TT_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_TT_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_TT_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_TT_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_TT_nldm_211120.lib.gz)
 CELL_LEFS := $(foreach vt,$(VT_FLAVORS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
 
@@ -29,7 +41,7 @@ PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*
 DONT_USE := $(PNR_DONT_USE) SDF* ICG*
 
 # slice
-SLICE := build/slice
+SLICE ?= build/slice
 SLICE_TOP := dcmp_slice
 SLICE_RTL_F ?= rtl/dcmp_slice.f
 SLICE_RTL := $(shell [ -f $(SLICE_RTL_F) ] && sed -e 's://.*$$::' $(SLICE_RTL_F) | grep -v '^[[:space:]]*[-+]' | xargs)
@@ -55,16 +67,24 @@ IN_scan := $(SLICE)/pdn.odb flow/slice/scan_swap.tcl $(STAGE_COMMON)
 IN_global_place := $(SLICE)/scan.odb flow/slice/global_place.tcl $(STAGE_COMMON)
 IN_stitch := $(SLICE)/global_place.odb flow/slice/scan_stitch.tcl $(STAGE_COMMON)
 IN_detail_place := $(SLICE)/stitch.odb flow/slice/detail_place.tcl $(STAGE_COMMON)
-IN_ci := $(SLICE)/stitch.odb flow/slice/checks.tcl $(STAGE_COMMON) $(SLICE_SHIFT_SDC)
+IN_ci := $(SLICE)/stitch.odb flow/slice/checks.tcl flow/slice/check_floorplan.tcl $(STAGE_COMMON) $(SLICE_SHIFT_SDC)
 IN_report := $(SLICE)/detail_place.odb flow/slice/report.tcl $(STAGE_COMMON)
 IN_abstract := $(SLICE)/detail_place.odb flow/slice/abstract.tcl $(STAGE_COMMON)
+IN_cts := $(SLICE)/detail_place.odb flow/slice/cts.tcl $(STAGE_COMMON)
+IN_route := $(SLICE)/cts.odb flow/slice/route.tcl $(STAGE_COMMON)
+IN_eco := $(SLICE)/route.odb flow/slice/eco.tcl $(STAGE_COMMON)
+IN_final := $(SLICE)/eco.odb flow/slice/final.tcl $(STAGE_COMMON)
+IN_gds := $(SLICE)/final.def flow/slice/stream.py
+IN_views := $(SLICE)/final.odb flow/slice/views.tcl $(STAGE_COMMON)
+IN_floorplan_check := $(SLICE)/detail_place.odb $(wildcard flow/slice/*.tcl)
 IN_equiv := $(SLICE)/stitch.func.v $(SLICE_RTL_F) $(SLICE_RTL) tools/slice_equiv.yaml tools/equiv.sh $(SRAM_LIB)
 
 # content stamp: the sum of the inputs and settings, rewritten only when it changes
 .SECONDEXPANSION:
 $(SLICE)/stamp/%: FORCE $$(IN_$$*)
 	@mkdir -p $(@D)
-	@{ sha256sum $(IN_$*); echo '$(SLICE_LIBS) $(SLICE_LEFS) $(DONT_USE) $(THREADS) $(MAX_SLVT_PCT) $(SLICE_MAX_CELLS)'; } | sha256sum > $@.new
+	@{ sha256sum $(IN_$*); echo '$(SLICE_LIBS) $(SLICE_LEFS) $(DONT_USE) $(THREADS) $(MAX_SLVT_PCT) $(SLICE_MAX_CELLS)'; \
+	  echo '$(FAST_LIBS) $(TYP_LIBS) $(CELL_GDS) $(CTS_ARGS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(MAX_SKEW)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 FORCE:
@@ -80,8 +100,27 @@ define pnr_stage
 	@! grep -E '^\[?(ERROR|Error)' $(SLICE)/$(1).log
 endef
 
-.PHONY: help slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-ci \
-  slice-report slice-abstract slice-equiv tools-versions FORCE
+# From the clock tree on, stages repair and time the fast corner too. Hold
+# gets a margin for the difference between the flow's extraction and
+# sign-off's, and the fakeram inputs need about 50 ps of hold of their own.
+SETUP_MARGIN := 10
+HOLD_MARGIN := 15
+# the specification's skew within a slice, all sinks with the SRAM clock pins
+MAX_SKEW := 80
+PNR_CORNER_ENV = $(PNR_ENV) FAST_LIB_FILES="$(FAST_LIBS) $(SRAM_LIB)" CTS_ARGS="$(CTS_ARGS)" \
+  SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) MAX_SKEW=$(MAX_SKEW)
+
+define pnr_corner_stage
+	$(PNR_CORNER_ENV) $(PNR) -log $(SLICE)/$(1).log flow/slice/$(1).tcl
+	@! grep -E '^\[?(ERROR|Error)' $(SLICE)/$(1).log
+endef
+
+# kit cells for the GDS; the SRAM has no layout and stays a black box
+CELL_GDS := $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+.PHONY: help slice slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-ci \
+  slice-report slice-abstract slice-equiv slice-cts slice-route slice-eco slice-final slice-gds \
+  slice-views slice-floorplan-check slice-floorplan-faults tools-versions FORCE
 
 help:
 	@echo 'slice-synth      synthesize the slice at the slow corner'
@@ -93,6 +132,15 @@ help:
 	@echo 'slice-report     placed figures of the slice'
 	@echo 'slice-abstract   early LEF and timing model of the placed slice for the top'
 	@echo 'slice-equiv      stitched netlist against the RTL'
+	@echo 'slice-cts        clock tree with the SRAM clock pins, repair at both corners'
+	@echo 'slice-route      global and detailed route on M2 to M6'
+	@echo 'slice-eco        repair of the routed slice on extracted wires'
+	@echo 'slice-final      fillers, final database, DEF, netlist and figures'
+	@echo 'slice-gds        GDS of the final layout with the kit cells'
+	@echo 'slice-views      LEF, Liberty at three corners, netlist, SPEF and SDC for the top'
+	@echo 'slice-floorplan-check   placed slice against the floorplan and scan targets'
+	@echo 'slice-floorplan-faults  the same check on deliberately broken copies, which must fail'
+	@echo 'slice            the slice from RTL to GDS and views'
 
 tools-versions:
 	@$(TOOLS_VERSIONS)
@@ -140,6 +188,7 @@ $(SLICE)/ci.pass: $(SLICE)/stamp/ci
 	rm -f $@
 	$(call pnr_stage,checks)
 	$(PNR_ENV) SDC_FILE=$(SLICE_SHIFT_SDC) $(PNR) -log $(SLICE)/checks.shift.log flow/slice/checks.tcl
+	CHECK_STAGE=stitch $(PNR_ENV) $(PNR) -log $(SLICE)/checks.floorplan.log flow/slice/check_floorplan.tcl
 	! grep -E 'STA-[0-9]+.* not found' $(SLICE)/*.log
 	touch $@
 
@@ -159,3 +208,59 @@ $(SLICE)/equiv.pass: $(SLICE)/stamp/equiv
 	THREADS=$(THREADS) $(EQUIV_RUN) $(SLICE_TOP) $(SLICE_RTL_F) $(SLICE)/stitch.func.v $(SLICE)/stages \
 	  $(SLICE)/equiv tools/slice_equiv.yaml $(SLICE_LIBS)
 	touch $@
+
+# continuous integration, the README's test command
+.PHONY: ci
+ci:
+	tests/ci.sh
+
+slice-cts: $(SLICE)/cts.odb
+$(SLICE)/cts.odb: $(SLICE)/stamp/cts
+	$(call pnr_corner_stage,cts)
+
+slice-route: $(SLICE)/route.odb
+$(SLICE)/route.odb: $(SLICE)/stamp/route
+	$(call pnr_corner_stage,route)
+
+slice-eco: $(SLICE)/eco.odb
+$(SLICE)/eco.odb: $(SLICE)/stamp/eco
+	$(call pnr_corner_stage,eco)
+
+slice-final: $(SLICE)/final.odb
+$(SLICE)/final.odb $(SLICE)/final.def $(SLICE)/final.v &: $(SLICE)/stamp/final
+	$(call pnr_corner_stage,final)
+
+slice-gds: $(SLICE)/final.gds
+$(SLICE)/final.gds: $(SLICE)/stamp/gds
+	klayout -zz -r flow/slice/stream.py -rd def_file=$(SLICE)/final.def -rd top=$(SLICE_TOP) \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(abspath $(SLICE_LEFS))" -rd cells="$(CELL_GDS)" \
+	  -rd allow_empty=$(SRAM) -rd gds_file=$(SLICE)/final.part.gds 2>&1 | tee $(SLICE)/gds.log
+	mv $(SLICE)/final.part.gds $@
+
+# one session a corner, so that each model has its own corner's clock-to-output
+SLICE_VIEWS := $(addprefix $(SLICE)/views/dcmp_slice.,lef v sdc slow.lib typical.lib fast.lib slow.spef typical.spef fast.spef)
+slice-views: $(SLICE_VIEWS)
+$(SLICE_VIEWS) &: $(SLICE)/stamp/views
+	$(PNR_ENV) VIEW_CORNER=slow VIEW_LIB_FILES="$(SLICE_LIBS)" $(PNR) -log $(SLICE)/views.slow.log flow/slice/views.tcl
+	$(PNR_ENV) VIEW_CORNER=typical VIEW_LIB_FILES="$(TYP_LIBS) $(SRAM_LIB)" $(PNR) -log $(SLICE)/views.typical.log flow/slice/views.tcl
+	$(PNR_ENV) VIEW_CORNER=fast VIEW_LIB_FILES="$(FAST_LIBS) $(SRAM_LIB)" $(PNR) -log $(SLICE)/views.fast.log flow/slice/views.tcl
+	@! grep -E '^\[?(ERROR|Error)' $(SLICE)/views.*.log
+
+# floorplan and scan targets on the placed slice
+slice-floorplan-check: $(SLICE)/floorplan_check.txt
+$(SLICE)/floorplan_check.txt: $(SLICE)/stamp/floorplan_check
+	CHECK_STAGE=detail_place $(PNR_ENV) $(PNR) -log $(SLICE)/floorplan_check.log flow/slice/check_floorplan.tcl
+	grep -E '^(PASS|FAIL) ' $(SLICE)/floorplan_check.log > $@
+
+# Each fault is put into the loaded design alone, never saved, and the
+# check must fail on it.
+FLOORPLAN_FAULTS := rotate_macro move_macro narrow_band stray_pin
+slice-floorplan-faults: $(SLICE)/detail_place.odb
+	@for fault in $(FLOORPLAN_FAULTS); do \
+	  if CHECK_FAULT=$$fault CHECK_STAGE=detail_place $(PNR_ENV) $(PNR) flow/slice/check_floorplan.tcl > $(SLICE)/floorplan_fault.$$fault.log 2>&1; then \
+	    echo "check_floorplan passed with the fault $$fault"; exit 1; fi; \
+	  grep -E '^FAIL ' $(SLICE)/floorplan_fault.$$fault.log | sed "s/^/$$fault: /"; \
+	done
+
+slice: $(SLICE)/final.gds $(SLICE_VIEWS) $(SLICE)/floorplan_check.txt $(SLICE)/report.txt
+-include tests/sim.mk
