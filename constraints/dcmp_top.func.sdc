@@ -51,6 +51,12 @@ set_output_delay {*}$outside -min 0 [get_ports tdo]
 # scan ports, on each chain's clock
 source [file join [file dirname [info script]] dcmp_top.scan.sdc]
 
+# scan_en stays at 0 in functional operation and switches only in test, where the clocks run at the 10 ns shift
+# period (timed in the shift mode). Its paths, into the slices too, get eight core periods (9.4 ns).
+set_multicycle_path -setup 8 -from [get_ports scan_en]
+# The hold check of the scan_en paths stays at the launch edge.
+set_multicycle_path -hold 7 -from [get_ports scan_en]
+
 # Gray-coded queue pointers and the request and acknowledge levels cross between the core and apb clocks. Bound
 # them by the faster period, so that at most one bit of a pointer is in flight when the far side samples it.
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]

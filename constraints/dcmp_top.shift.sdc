@@ -55,8 +55,13 @@ set_output_delay {*}$outside -min 0 [get_ports tdo]
 # scan ports, on each chain's clock
 source [file join [file dirname [info script]] dcmp_top.scan.sdc]
 
-# Chains never cross clocks, and with scan_en at 1 no functional path between clocks is left, so the clocks
-# need no bounds between them in this mode.
+# Chains never cross clocks, but the top's own registers are not in the slices' chains and keep their functional
+# paths in this mode. The queue pointers, request levels and status bits between the clocks go through
+# synchronizers as in functional operation, so each crossing is bounded by one shift period.
+foreach {launch capture} {clk pclk pclk clk tck clk clk tck} {
+    set_max_delay 10000 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+    set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+}
 
 # Resets are asserted asynchronously and released through synchronizers, with no hold relation to a tester clock.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n presetn trst_n}]

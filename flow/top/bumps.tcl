@@ -7,9 +7,11 @@ set m9 [[[ord::get_db] getTech] findLayer M9]
 set half_pad 8.0
 set points {VDD {} VSS {}}
 set pads {VDD 0 VSS 0}
+set bump_points {VDD {} VSS {}}
 foreach site [bump_sites] {
     lassign $site net x y
     set landed 0
+    set here {}
     foreach swire [[$block findNet $net] getSWires] {
         foreach box [$swire getWires] {
             if {[$box isVia] || [$box getTechLayer] ne $m9} continue
@@ -24,6 +26,7 @@ foreach site [bump_sites] {
                 set along [expr {$y + $step}]
                 if {$along < $bottom || $along > $top} continue
                 dict lappend points $net [list $center $along]
+                lappend here [list $center $along]
                 incr landed
             }
         }
@@ -32,14 +35,17 @@ foreach site [bump_sites] {
         error [format "bump %s at (%.3f, %.3f) has no M9 strap of its net under it" $net $x $y]
     }
     dict incr pads $net
+    dict lappend bump_points $net $here
 }
 
-# sources for the sign-off configuration
+# sources for the sign-off configuration, a bump to a line
 set toml [open $::env(STAGE_DIR)/bumps.toml w]
 puts $toml "\[power\]"
 foreach net {VDD VSS} {
-    set entries [lmap point [dict get $points $net] { format {["M9", %.3f, %.3f]} {*}$point }]
-    puts $toml "sources.$net = \[\n    [join $entries ",\n    "],\n\]"
+    set lines [lmap bump [dict get $bump_points $net] {
+        join [lmap point $bump { format {["M9", %.3f, %.3f]} {*}$point }] ", "
+    }]
+    puts $toml "sources.$net = \[\n    [join $lines ",\n    "],\n\]"
 }
 close $toml
 

@@ -67,6 +67,44 @@ dict for {index name} $slices {
 tapcell -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R -distance 25 \
     -halo_width_x 1.0 -halo_width_y 1.0 -row_min_width 14
 
+# An outer slice's clock pin faces a channel without rows. A few rows beside it, each with a tap at both ends,
+# take the buffer that drives the pin, because a wire from the channel between the rows, about 100 um long,
+# would blunt the edge at the pin.
+set site [[lindex [$block getRows] 0] getSite]
+set tap [[ord::get_db] findMaster TAPCELL_ASAP7_75t_R]
+set core [$block getCoreArea]
+set row_height [$site getHeight]
+set site_width [$site getWidth]
+set halo [ord::microns_to_dbu 1.0]
+set island_rows 4
+dict for {index name} $slices {
+    if {$index % 4 != 0 && $index % 4 != 3} continue
+    set outer [$block findInst $name]
+    set inner [$block findInst [dict get $slices [expr {$index % 4 == 0 ? $index + 1 : $index - 1}]]]
+    if {$index % 4 == 0} {
+        set left [expr {[[$outer getBBox] xMax] + $halo}]
+        set right [expr {[[$inner getBBox] xMin] - $halo}]
+    } else {
+        set left [expr {[[$inner getBBox] xMax] + $halo}]
+        set right [expr {[[$outer getBBox] xMin] - $halo}]
+    }
+    set left [expr {[$core xMin] + int(ceil(double($left - [$core xMin]) / $site_width)) * $site_width}]
+    set sites [expr {($right - $left) / $site_width}]
+    lassign [[$outer findITerm clk] getAvgXY] located pin_x pin_y
+    set first [expr {int(($pin_y - [$core yMin]) / $row_height) - $island_rows / 2}]
+    for {set row $first} {$row < $first + $island_rows} {incr row} {
+        set y [expr {[$core yMin] + $row * $row_height}]
+        set orient [expr {$row % 2 ? "MX" : "R0"}]
+        odb::dbRow_create $block ROW_CLOCK_${index}_$row $site $left $y $orient HORIZONTAL $sites $site_width
+        foreach {end x tap_orient} [list left $left $orient right [expr {$left + ($sites - 1) * $site_width - [$tap getWidth] + $site_width}] [expr {$row % 2 ? "R180" : "MY"}]] {
+            set cell [odb::dbInst_create $block $tap TAP_CLOCK_${index}_${row}_$end]
+            $cell setOrient $tap_orient
+            $cell setLocation $x $y
+            $cell setPlacementStatus FIRM
+        }
+    }
+}
+
 set report [open $::env(STAGE_DIR)/floorplan.txt w]
 puts $report [format "die %.3f x %.3f um" $die_width $die_height]
 puts $report [format "slice %.3f x %.3f um" $slice_width $slice_height]

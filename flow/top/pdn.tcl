@@ -1,4 +1,4 @@
-set stage_input pins
+set stage_input floorplan
 source flow/common/open_stage.tcl
 source flow/top/bump_array.tcl
 
@@ -83,6 +83,76 @@ define_pdn_grid -macro -cells dcmp_slice -name slice -grid_over_boundary
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen -failed_via_report $::env(STAGE_DIR)/pdn_failed_vias.txt
+
+# A via from the top's M7 down to a slice's M6 strap stays only where its M6
+# part lies inside one strap and clear of the via before it. Where a strap
+# is cut short, or two grids put vias side by side, the M6 part or the cuts
+# come too close to the slice's own wires or to each other.
+set straps {VDD {} VSS {}}
+set slice_boxes {}
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $master} continue
+    set box [$inst getBBox]
+    lappend slice_boxes $box
+    foreach net {VDD VSS} {
+        foreach mpin [[$master findMTerm $net] getMPins] {
+            foreach shape [$mpin getGeometry] {
+                if {[$shape getTechLayer] ne $m6} continue
+                if {[$inst getOrient] eq "MY"} {
+                    set left [expr {[$box xMax] - [$shape xMax]}]
+                    set right [expr {[$box xMax] - [$shape xMin]}]
+                } else {
+                    set left [expr {[$box xMin] + [$shape xMin]}]
+                    set right [expr {[$box xMin] + [$shape xMax]}]
+                }
+                dict lappend straps $net [list $left [expr {[$box yMin] + [$shape yMin]}] $right [expr {[$box yMin] + [$shape yMax]}]]
+            }
+        }
+    }
+}
+set cut_spacing [ord::microns_to_dbu 0.046]
+set doomed {}
+foreach net {VDD VSS} {
+    set kept {}
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia] || [$sbox getBlockVia] eq "NULL" || [[[$sbox getBlockVia] getBottomLayer] getName] ne "M6"} continue
+            lassign [$sbox getViaXY] x y
+            set over_slice 0
+            foreach box $slice_boxes {
+                if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} { set over_slice 1 }
+            }
+            if {!$over_slice} continue
+            foreach part [[$sbox getBlockVia] getBoxes] {
+                if {[$part getTechLayer] eq $m6} {
+                    set pad [list [expr {$x + [$part xMin]}] [expr {$y + [$part yMin]}] [expr {$x + [$part xMax]}] [expr {$y + [$part yMax]}]]
+                }
+            }
+            lassign $pad left bottom right top
+            set inside 0
+            foreach strap [dict get $straps $net] {
+                lassign $strap strap_left strap_bottom strap_right strap_top
+                if {$left >= $strap_left && $right <= $strap_right && $bottom >= $strap_bottom && $top <= $strap_top} { set inside 1 }
+            }
+            set clash 0
+            foreach other $kept {
+                lassign $other other_left other_bottom other_right other_top
+                if {$left < $other_right + $cut_spacing && $right > $other_left - $cut_spacing && $bottom < $other_top && $top > $other_bottom} {
+                    set clash 1
+                }
+            }
+            if {$inside && !$clash} {
+                lappend kept $pad
+            } else {
+                lappend doomed $sbox
+            }
+        }
+    }
+}
+foreach sbox $doomed {
+    odb::dbSBox_destroy $sbox
+}
+puts "pdn: [llength $doomed] vias to the slices' M6 straps taken out"
 
 foreach keepout $band_keepouts {
     odb::dbObstruction_destroy $keepout

@@ -1,4 +1,4 @@
-set stage_input floorplan
+set stage_input pdn
 source flow/common/open_stage.tcl
 
 # spine and row channel from the placed slices

@@ -1,4 +1,4 @@
-set stage_input pdn
+set stage_input pins
 source flow/common/open_stage.tcl
 
 set_dont_use $::env(DONT_USE)

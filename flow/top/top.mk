@@ -11,24 +11,40 @@ TOP_FUNC_SDC := constraints/dcmp_top.func.sdc
 TOP_SHIFT_SDC := constraints/dcmp_top.shift.sdc
 TOP_SCAN_SDC := constraints/dcmp_top.scan.sdc
 
-# slice views from the slice flow
-TOP_SLICE_LEF ?= build/slice/dcmp_slice.lef
-TOP_SLICE_LIB ?= build/slice/dcmp_slice.slow.lib
+# Slice views from the slice flow: those of the routed slice once they are
+# written, else the early abstract of the placed slice, which has no fast view.
+TOP_SLICE_VIEWS ?= build/slice/views
+TOP_SLICE_LEF ?= $(firstword $(wildcard $(TOP_SLICE_VIEWS)/dcmp_slice.lef) build/slice/dcmp_slice.lef)
+TOP_SLICE_LIB ?= $(firstword $(wildcard $(TOP_SLICE_VIEWS)/dcmp_slice.slow.lib) build/slice/dcmp_slice.slow.lib)
+TOP_SLICE_FAST_LIB ?= $(TOP_SLICE_VIEWS)/dcmp_slice.fast.lib
+TOP_SLICE_DEF ?= build/slice/final.def
+TOP_SLICE_GDS ?= build/slice/final.gds
 
 TOP_LIBS = $(SLOW_LIBS) $(TOP_SLICE_LIB)
+TOP_FAST_LIBS = $(FAST_LIBS) $(TOP_SLICE_FAST_LIB)
 TOP_LEFS = $(TECH_LEF) $(CELL_LEFS) $(TOP_SLICE_LEF)
+TOP_COMMON = $(wildcard flow/common/*.tcl) $(TOP_FUNC_SDC) $(TOP_SCAN_SDC) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB)
+TOP_CORNER_COMMON = $(TOP_COMMON) $(TOP_SLICE_FAST_LIB)
 
 IN_top_synth = $(TOP_RTL_F) $(TOP_RTL) tools/synth.tcl $(TOP_FUNC_SDC) $(TOP_SCAN_SDC) $(TOP_SLICE_LIB)
-IN_top_floorplan = $(TOP)/synth.v flow/top/floorplan.tcl $(TOP_FUNC_SDC) $(TOP_SCAN_SDC) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB)
-IN_top_pins = $(TOP)/floorplan.odb flow/top/pins.tcl
-IN_top_pdn = $(TOP)/pins.odb flow/top/pdn.tcl flow/top/bump_array.tcl
+IN_top_floorplan = $(TOP)/synth.v flow/top/floorplan.tcl $(TOP_COMMON)
+IN_top_pdn = $(TOP)/floorplan.odb flow/top/pdn.tcl flow/top/bump_array.tcl $(TOP_COMMON)
 IN_top_bumps = $(TOP)/pdn.odb flow/top/bumps.tcl flow/top/bump_array.tcl
-IN_top_place = $(TOP)/pdn.odb flow/top/place.tcl
+IN_top_pins = $(TOP)/pdn.odb flow/top/pins.tcl $(TOP_COMMON)
+IN_top_place = $(TOP)/pins.odb flow/top/place.tcl $(TOP_COMMON)
+IN_top_cts = $(TOP)/place.odb flow/top/cts.tcl flow/top/slice_clock.tcl $(TOP_CORNER_COMMON)
+IN_top_route = $(TOP)/cts.odb flow/top/route.tcl flow/top/slice_keepouts.tcl $(TOP_CORNER_COMMON)
+IN_top_eco = $(TOP)/route.odb flow/top/eco.tcl flow/top/slice_keepouts.tcl $(TOP_CORNER_COMMON)
+IN_top_final = $(TOP)/eco.odb flow/top/final.tcl flow/top/slice_clock.tcl flow/top/slice_keepouts.tcl $(TOP_CORNER_COMMON)
+IN_top_gds = $(TOP)/final.def flow/top/stream.py $(TOP_SLICE_LEF) $(TOP_SLICE_GDS)
+IN_top_flat_ir = $(TOP)/final.def $(TOP)/bumps.toml flow/top/flat_ir.tcl flow/top/flatten.py $(TOP_SLICE_DEF) \
+  $(TOP_POWER_FILES) $(TOP_SLICE_POWER_FILES)
 
 # content stamp of each stage's inputs and settings
 $(TOP)/stamp/%: FORCE $$(IN_top_$$*)
 	@mkdir -p $(@D)
-	@{ sha256sum $(IN_top_$*); echo '$(TOP_LIBS) $(TOP_LEFS) $(DONT_USE) $(THREADS)'; } | sha256sum > $@.new
+	@{ sha256sum $(IN_top_$*); echo '$(TOP_LIBS) $(TOP_LEFS) $(DONT_USE) $(THREADS)'; \
+	  echo '$(TOP_FAST_LIBS) $(CTS_ARGS) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_MAX_SKEW) $(TOP_IR_SCALE)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 TOP_PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) LIB_FILES="$(TOP_LIBS)" LEF_FILES="$(TOP_LEFS)" \
@@ -39,7 +55,23 @@ define top_stage
 	@! grep -E '^\[?(ERROR|Error)' $(TOP)/$(1).log
 endef
 
-.PHONY: top-synth top-floorplan top-pdn top-place
+# From the clock tree on, stages repair and time the fast corner too. The
+# margins cover the difference between the flow's extraction and sign-off's.
+# Skew through the hierarchy is the specification's 100 ps, slices included.
+TOP_SETUP_MARGIN := 10
+TOP_HOLD_MARGIN := 15
+TOP_MAX_SKEW := 100
+TOP_CORNER_ENV = $(TOP_PNR_ENV) FAST_LIB_FILES="$(TOP_FAST_LIBS)" CTS_ARGS="$(CTS_ARGS)" \
+  SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) MAX_SKEW=$(TOP_MAX_SKEW) \
+  SLICE_SLOW_LIB=$(TOP_SLICE_LIB) SLICE_FAST_LIB=$(TOP_SLICE_FAST_LIB)
+
+define top_corner_stage
+	$(TOP_CORNER_ENV) $(PNR) -log $(TOP)/$(1).log flow/top/$(1).tcl
+	@! grep -E '^\[?(ERROR|Error)' $(TOP)/$(1).log
+endef
+
+.PHONY: top top-synth top-floorplan top-pdn top-pins top-place top-cts top-route top-eco top-final top-gds top-flat-ir \
+  top-flat-ir-fault top-picture
 
 top-synth: $(TOP)/synth.v
 $(TOP)/synth.v: $(TOP)/stamp/synth
@@ -50,21 +82,82 @@ $(TOP)/synth.v: $(TOP)/stamp/synth
 	THREADS=$(THREADS) $(SYNTH) 2>&1 | tee $(TOP)/synth.log
 	mv $@.tmp $@
 
-top-floorplan: $(TOP)/pins.odb
+top-floorplan: $(TOP)/floorplan.odb
 $(TOP)/floorplan.odb: $(TOP)/stamp/floorplan
 	$(call top_stage,floorplan)
-
-$(TOP)/pins.odb: $(TOP)/stamp/pins
-	$(call top_stage,pins)
 
 top-pdn: $(TOP)/bumps.toml
 $(TOP)/pdn.odb: $(TOP)/stamp/pdn
 	$(call top_stage,pdn)
 
 # bump feed points for the sign-off configuration's [power] sources
-$(TOP)/bumps.toml: $(TOP)/stamp/bumps
+$(TOP)/bumps.toml $(TOP)/bumps_VDD.csv $(TOP)/bumps_VSS.csv &: $(TOP)/stamp/bumps
 	$(call top_stage,bumps)
+
+# Pins are placed after the grid, so that none lies under a strap of its layer.
+top-pins: $(TOP)/pins.odb
+$(TOP)/pins.odb: $(TOP)/stamp/pins
+	$(call top_stage,pins)
 
 top-place: $(TOP)/place.odb
 $(TOP)/place.odb: $(TOP)/stamp/place
 	$(call top_stage,place)
+
+top-cts: $(TOP)/cts.odb
+$(TOP)/cts.odb: $(TOP)/stamp/cts
+	$(call top_corner_stage,cts)
+
+top-route: $(TOP)/route.odb
+$(TOP)/route.odb: $(TOP)/stamp/route
+	$(call top_corner_stage,route)
+
+top-eco: $(TOP)/eco.odb
+$(TOP)/eco.odb: $(TOP)/stamp/eco
+	$(call top_corner_stage,eco)
+
+top-final: $(TOP)/final.odb
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/stamp/final
+	$(call top_corner_stage,final)
+
+# The top's own cells come from the kit. Each slice instance takes the slice
+# flow's GDS, in which the SRAMs stay black boxes, since the kit has no
+# layout of them.
+top-gds: $(TOP)/final.gds
+$(TOP)/final.gds: $(TOP)/stamp/gds
+	klayout -zz -r flow/top/stream.py -rd def_file=$(TOP)/final.def -rd top=$(TOP_NAME) \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(abspath $(TOP_LEFS))" -rd cells="$(CELL_GDS)" \
+	  -rd blocks="dcmp_slice=$(TOP_SLICE_GDS)" -rd allow_empty=$(SRAM) -rd gds_file=$(TOP)/final.part.gds \
+	  2>&1 | tee $(TOP)/gds.log
+	mv $(TOP)/final.part.gds $@
+
+top-picture: $(TOP)/top.png
+$(TOP)/top.png: $(TOP)/final.def
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(TOP_LEFS)" DEF_FILE=$< IMAGE_FILE=$@ \
+	  openroad -no_init -no_splash -exit flow/common/picture.tcl > $(TOP)/picture.log 2>&1
+
+# Flat static IR of the whole engine: the slices' grids and cells are placed
+# into the top's layout, every instance draws its power from the virus run
+# times the specification's factor, and each rail is fed at the bumps alone.
+TOP_IR_SCALE := 1.25
+TOP_IR_LIMIT_PCT := 3.0
+TOP_POWER_FILES ?= build/signoff/dcmp_top/power/instances.tsv
+TOP_SLICE_POWER_FILES ?= build/signoff/dcmp_slice/power/instances.tsv
+TOP_IR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(LEF_DIR)/$(SRAM).lef" \
+  STAGE_DIR=$(TOP) IR_SCALE=$(TOP_IR_SCALE) IR_LIMIT_PCT=$(TOP_IR_LIMIT_PCT) \
+  TOP_POWER=$(TOP_POWER_FILES) SLICE_POWER=$(TOP_SLICE_POWER_FILES)
+
+top-flat-ir: $(TOP)/flat_ir.txt
+$(TOP)/flat_ir.txt: $(TOP)/stamp/flat_ir
+	python3 flow/top/flatten.py $(TOP)/final.def $(TOP_SLICE_DEF) $(TOP)/flat.def $(CELL_LEFS) $(LEF_DIR)/$(SRAM).lef
+	$(TOP_IR_ENV) FLAT_DEF=$(TOP)/flat.def IR_NAME=flat_ir \
+	  $(PNR) -log $(TOP)/flat_ir.log flow/top/flat_ir.tcl
+	@! grep -E '^\[?(ERROR|Error)' $(TOP)/flat_ir.log
+
+# The same analysis with every other bump of each rail taken away must fail.
+top-flat-ir-fault: $(TOP)/flat_ir.txt
+	if $(TOP_IR_ENV) FLAT_DEF=$(TOP)/flat.def IR_NAME=flat_ir_fault IR_DROP_BUMPS=2 \
+	  $(PNR) -log $(TOP)/flat_ir_fault.log flow/top/flat_ir.tcl; then \
+	  echo "flat IR passed with half the bumps"; exit 1; fi
+	grep -E '^FAIL ' $(TOP)/flat_ir_fault.log
+
+top: $(TOP)/final.gds $(TOP)/flat_ir.txt $(TOP)/top.png
