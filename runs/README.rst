@@ -1,0 +1,56 @@
+Runs
+====
+
+One row a run that decided something. Setup and hold are the worst slack
+at SS (hold also at FF) with 5% OCV and the specified uncertainty; TNS is
+the setup total. Overflow is the global router's, DRC the router
+checker's markers. Area is the standard-cell area without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level, commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold SS / FF
+     - overflow
+     - DRC
+     - area
+   * - 01 trial synthesis
+     - slice and top, 531b669
+     - synthesis and slice placement
+     - +58.5 ps (slice placed)
+     - 0
+     - +21.5 ps (placed)
+     - not routed
+     - not routed
+     - slice 5,298 um2, top 5,491 um2
+   * - 02 mix throughput
+     - slice, 5f3d005
+     - synthesis, bench
+     - met by the synthesis estimate, 5 ps
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - slice 5,686 um2
+   * - 03 slice layout
+     - slice, c4ce716
+     - sign-off, whole run
+     - +61.2 ps
+     - 0
+     - +34.4 / +11.7 ps
+     - 0
+     - 0
+     - 6,951 um2
+   * - 04 top layout
+     - top, 64d5da0
+     - merged GDS, sign-off timing
+     - +43.0 ps (flow), +144 ps (sign-off, functional)
+     - 0
+     - +22.3 / +14.8 ps; shift mode -429 ps
+     - 0
+     - 19
+     - 8,288 um2
