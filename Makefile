@@ -264,3 +264,4 @@ slice-floorplan-faults: $(SLICE)/detail_place.odb
 
 slice: $(SLICE)/final.gds $(SLICE_VIEWS) $(SLICE)/floorplan_check.txt $(SLICE)/report.txt
 -include tests/sim.mk
+-include flow/flat.mk
