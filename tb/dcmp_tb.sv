@@ -6,7 +6,7 @@ module dcmp_tb;
   localparam logic [39:0] INPUT_BASE = 40'h10_0000_0000;
   localparam logic [39:0] OUTPUT_BASE = 40'h20_0000_0000;
   localparam int ALIAS_BITS = 24;
-  localparam int EPOCHS = 8;
+  localparam int EPOCHS = 16;
   localparam int WORDS = 65536;
   localparam int MAX_STREAMS = 64;
   localparam int MAX_JOBS = 128;
@@ -1173,6 +1173,30 @@ module dcmp_tb;
       end
       run_batch();
     end
+
+    // an AXI read error and write error on every slice
+    for (int code = 11; code <= 12; code++) begin
+      int stream;
+      bit [7:0] slices;
+      stream = -1;
+      foreach (failing[index]) if (stream < 0 && int'(stream_code[failing[index]]) == code) stream = failing[index];
+      batch.delete();
+      for (int index = 0; index < 8; index++) begin
+        new_job(stream, job);
+        batch.push_back(job);
+      end
+      run_batch();
+      slices = '0;
+      foreach (batch[index]) if (job_slice[batch[index]] >= 0) slices[job_slice[batch[index]]] = 1'b1;
+      if (slices != 8'hFF) fail($sformatf("eight streams with code %0d ran on slices %b", code, slices));
+      batch.delete();
+      for (int index = 0; index < 8; index++) begin
+        new_job(good[next_good % good.size()], job);
+        next_good++;
+        batch.push_back(job);
+      end
+      run_batch();
+    end
     batch.delete();
     for (; next_good < good.size(); next_good++) begin
       new_job(good[next_good], job);
@@ -1395,6 +1419,13 @@ module dcmp_tb;
     check_bypass("instruction 5");
     tap_shift_ir(IR_IDCODE);
     check_idcode("selected by its instruction");
+
+    note("a DR scan that goes from Capture-DR straight to Exit1-DR");
+    begin
+      logic [63:0] unused;
+      tap_shift(TAP_STEPS, 5, 64'b01101, 64'd0, unused);
+    end
+    check_idcode("after a DR scan without Shift-DR");
 
     note("undefined APB addresses");
     begin

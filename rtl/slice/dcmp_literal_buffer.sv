@@ -31,7 +31,11 @@ module dcmp_literal_buffer #(
     step_bytes = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       if (sym_valid[lane] && sym_literal[lane]) begin
-        step_bytes[8*step_count +: 8] = sym_byte[8*lane +: 8];
+        for (int slot = 0; slot < LANES; slot++) begin
+          if (slot == int'(step_count)) begin
+            step_bytes[8*slot +: 8] = sym_byte[8*lane +: 8];
+          end
+        end
         step_count = step_count + 1'b1;
       end
     end
@@ -56,13 +60,17 @@ module dcmp_literal_buffer #(
   logic [POINTER_BITS-1:0] write_pointer_q;
   logic [POINTER_BITS-1:0] read_pointer_q;
 
-  // the bytes need no reset, because the copy engine reads only bytes that were written
+  // The bytes need no reset, because the copy engine reads only bytes
+  // that were written. The row is decoded with a constant select, as in
+  // the token store, to keep a variable part-select off the left side.
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < LANES; slot++) begin
       logic [POINTER_BITS-2:0] place;
       place = write_pointer_q[POINTER_BITS-2:0] + (POINTER_BITS-1)'(slot);
-      if (slot < int'(in_count_q)) begin
-        column_q[place[2:0]][8*place[POINTER_BITS-2:3] +: 8] <= in_bytes_q[8*slot +: 8];
+      for (int row = 0; row < ROWS; row++) begin
+        if (slot < int'(in_count_q) && ROW_BITS'(row) == place[POINTER_BITS-2:3]) begin
+          column_q[place[2:0]][8*row +: 8] <= in_bytes_q[8*slot +: 8];
+        end
       end
     end
   end

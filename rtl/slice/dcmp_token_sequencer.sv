@@ -43,7 +43,11 @@ module dcmp_token_sequencer #(
     step_bytes = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       if (sym_valid[lane] && !sym_literal[lane]) begin
-        step_bytes[8*step_count +: 8] = sym_byte[8*lane +: 8];
+        for (int slot = 0; slot < LANES; slot++) begin
+          if (slot == int'(step_count)) begin
+            step_bytes[8*slot +: 8] = sym_byte[8*lane +: 8];
+          end
+        end
         step_count = step_count + 1'b1;
       end
     end
@@ -73,13 +77,18 @@ module dcmp_token_sequencer #(
   assign stored = write_pointer_q - read_pointer_q;
   assign token_byte = store_q[8*read_pointer_q[6:0] +: 8];
 
+  // Each byte position is decoded with a constant select. A variable
+  // part-select on the left elaborates to a shift by a negative amount,
+  // which the mutant check's simulation of the elaborated netlist gets wrong.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       store_q <= '0;
     end else begin
-      for (int slot = 0; slot < LANES; slot++) begin
-        if (slot < int'(in_count_q)) begin
-          store_q[8*(7'(write_pointer_q[6:0] + 7'(slot))) +: 8] <= in_bytes_q[8*slot +: 8];
+      for (int position = 0; position < STORE_BYTES; position++) begin
+        for (int slot = 0; slot < LANES; slot++) begin
+          if (slot < int'(in_count_q) && 7'(position) == 7'(write_pointer_q[6:0] + 7'(slot))) begin
+            store_q[8*position +: 8] <= in_bytes_q[8*slot +: 8];
+          end
         end
       end
     end
