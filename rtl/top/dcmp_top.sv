@@ -211,19 +211,25 @@ module dcmp_top (
   logic       mbist_active;
   logic [7:0] busy;
   logic [7:0] busy_at_apb;
+  logic       mbist_active_flag;
   logic       mbist_active_at_apb;
 
+  // The MBIST flags are decoded from the controller's state, which can pass
+  // through another state's code when two bits change. They leave the clock
+  // from flops, so that no glitch reaches a synchronizer.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       busy <= '0;
+      mbist_active_flag <= 1'b0;
     end else begin
       busy <= active | {8{mbist_active}};
+      mbist_active_flag <= mbist_active;
     end
   end
 
   dcmp_sync #(.WIDTH(9)) u_status_at_apb (
     .clk(pclk),
-    .d({mbist_active, busy}),
+    .d({mbist_active_flag, busy}),
     .q({mbist_active_at_apb, busy_at_apb})
   );
 
@@ -395,6 +401,8 @@ module dcmp_top (
   logic [7:0] mbist_fail;
   logic       mbist_done;
   logic       mbist_refused;
+  logic       mbist_done_flag;
+  logic       mbist_refused_flag;
   logic [7:0] mbist_fail_result;
   logic       mbist_done_at_tck;
   logic       mbist_refused_at_tck;
@@ -428,9 +436,19 @@ module dcmp_top (
     .fail(mbist_fail_result)
   );
 
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      mbist_done_flag <= 1'b0;
+      mbist_refused_flag <= 1'b0;
+    end else begin
+      mbist_done_flag <= mbist_done;
+      mbist_refused_flag <= mbist_refused;
+    end
+  end
+
   dcmp_sync #(.WIDTH(2)) u_mbist_status_at_tck (
     .clk(tck),
-    .d({mbist_refused, mbist_done}),
+    .d({mbist_refused_flag, mbist_done_flag}),
     .q({mbist_refused_at_tck, mbist_done_at_tck})
   );
 
