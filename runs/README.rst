@@ -54,3 +54,12 @@ checker's markers. Area is the standard-cell area without fill.
      - 0
      - 19
      - 8,288 um2
+   * - 05 mutants
+     - slice and top, 7b7f0a7
+     - sign-off mutants (sources only)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - unchanged
