@@ -265,3 +265,18 @@ slice-floorplan-faults: $(SLICE)/detail_place.odb
 slice: $(SLICE)/final.gds $(SLICE_VIEWS) $(SLICE)/floorplan_check.txt $(SLICE)/report.txt
 -include tests/sim.mk
 -include flow/flat.mk
+
+# Both levels from a clean checkout to GDS, the sign-off command on each
+# (the slice first, because the top's levels check reads its run), and the
+# project's own checks. Every step runs, so that one report lists every
+# miss; the target fails if any of them failed.
+.PHONY: signoff
+signoff:
+	@status=0; \
+	for step in slice top; do $(MAKE) $$step || status=1; done; \
+	signoff run signoff/dcmp_slice.toml || status=1; \
+	signoff run signoff/dcmp_top.toml || status=1; \
+	for step in slice-floorplan-check flat-timing vt-share top-flat-ir sim-checks top-scan-sim mbist-netlist-sim; do \
+	  $(MAKE) $$step || status=1; \
+	done; \
+	exit $$status

@@ -56,6 +56,9 @@ source [file join [file dirname [info script]] dcmp_top.scan.sdc]
 set_multicycle_path -setup 8 -from [get_ports scan_en]
 # The hold check of the scan_en paths stays at the launch edge.
 set_multicycle_path -hold 7 -from [get_ports scan_en]
+# Its paths into the pclk and tck chains' flops get the same eight core periods. Without this they would fall
+# under the one-period bound between the clocks below, which is meant for the synchronized crossings.
+set_max_delay 9408 -from [get_ports scan_en] -to [get_clocks {pclk tck}]
 
 # Gray-coded queue pointers and the request and acknowledge levels cross between the core and apb clocks. Bound
 # them by the faster period, so that at most one bit of a pointer is in flight when the far side samples it.

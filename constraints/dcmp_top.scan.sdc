@@ -15,8 +15,8 @@ foreach {clock chains} {clk {0 35} pclk {36 36} tck {37 37}} {
     set_output_delay {*}$outside -min 0 $scan_outputs
 }
 
-# The enable is timed on clk. Its paths to pclk and tck registers fall under the crossing bounds, because it
-# is held steady while the tester's clocks run.
+# The enable is timed on clk. Each mode bounds its paths to pclk and tck registers apart, because it is held
+# steady while the tester's clocks run.
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max [expr {0.25 * [get_property [get_clocks clk] period]}] [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]

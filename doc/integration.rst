@@ -201,6 +201,10 @@ chains     clock      flops
 37         ``tck``    the top's TAP flops
 ========== ========== =======================================
 
-The TAP's state and instruction registers and the MBIST request register
-reset asynchronously on ``trst_n`` and stay out of the chains. Until the
-top's chains are stitched, ``scan_out[37:32]`` is tied.
+The TAP's state and instruction registers, the MBIST request register and
+the four reset synchronizers have asynchronous resets and stay out of the
+chains. So does the TAP's ``tdo`` register, which is clocked on the falling
+edge of ``tck``. The top's flops are stitched by their place after a first
+global placement, and the chains of one clock differ by one flop at most:
+2,790 or 2,791 flops in chains 32 to 35, 1,430 in chain 36 and 40 in chain
+37. No chain ends on a synchronizer stage.

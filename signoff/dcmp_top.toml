@@ -63,6 +63,59 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after placement"
 
+# Fixed fields of the AXI masters: INCR bursts of 32-byte reads and 64-byte
+# writes.
+[[allow]]
+what = "constant_output"
+names = ["axi_rd_arburst", "axi_rd_arsize", "axi_wr_awburst", "axi_wr_awsize"]
+reason = "every read burst is INCR of full 256-bit beats and every write burst INCR of full 512-bit beats"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the registers are 32-bit words, and the two low address bits select no byte"
+
+# crossings between clk, pclk and tck
+[[crossing]]
+scheme = "synchroniser"
+from = ["busy", "mbist_active_flag", "mbist_done_flag", "mbist_refused_flag", "u_tap.mbist_request",
+        "u_apb_hold.frozen_level", "u_core_hold.frozen_level",
+        "u_desc_queue.read_gray", "u_desc_queue.write_gray", "u_done_queue.read_gray", "u_done_queue.write_gray"]
+reason = "levels from flops and Gray-coded queue pointers, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_desc_queue.gen_entry[*].stored"]
+to = ["u_dispatch.pending_desc"]
+gated_by = ["u_desc_queue.u_write_pointer_sync.stage"]
+reason = "a descriptor word is read only once the synchronized write pointer shows it written, and it stays until it is popped"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_done_queue.gen_entry[*].stored"]
+to = ["u_apb.pop_bytes", "u_apb.apb_prdata"]
+gated_by = ["u_done_queue.u_write_pointer_sync.stage"]
+reason = "a completion entry is read only once the synchronized write pointer shows it written, and it stays until it is popped"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.fail"]
+to = ["u_tap.dr_shift"]
+gated_by = ["u_mbist_status_at_tck.stage"]
+reason = "the TAP captures the fail bits masked by the synchronized done flag, and the controller holds them while done is set"
+
+# asynchronous resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+reason = "each reset is asserted asynchronously and released through the reset synchronizers of both clk and pclk"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+to = ["u_tap.state", "u_tap.instruction", "u_tap.mbist_request"]
+reason = "trst_n clears the TAP controller, instruction and request registers directly, so that the TAP resets with tck stopped. The tester holds tms high as trst_n is released, which keeps the controller in Test-Logic-Reset, where none of these registers changes."
+
 [power]
 workload = "test=virus"
 from_ns = "virus_from_ns"

@@ -15,13 +15,14 @@ MBIST_TOP_NETLIST ?= $(firstword $(wildcard $(TOP)/final.v) $(TOP)/synth.v)
 MBIST_SLICE_NETLIST ?= $(firstword $(wildcard $(SLICE)/final.v $(SLICE)/stitch.v) $(SLICE)/synth.v)
 MBIST_SRAM_MODEL ?= tb/models/fakeram_256x64.sv
 
-.PHONY: slice-scan-sim slice-scan-sim-fault top-scan-sim reset-sim reset-sim-fault \
+.PHONY: slice-scan-sim slice-scan-sim-fault top-scan-sim top-scan-sim-fault reset-sim reset-sim-fault \
   mbist-netlist-sim mbist-netlist-sim-fault sim-checks
 
 .PHONY: help-sim
 help-sim:
 	@echo 'slice-scan-sim     shift through the four chains of the slice netlist'
 	@echo 'top-scan-sim       shift through the 38 chains of the top netlist with its slices'
+	@echo 'top-scan-sim-fault the same with two scan inputs swapped, which must fail'
 	@echo 'reset-sim          four-state resets of the top RTL, no control output unknown'
 	@echo 'mbist-netlist-sim  MBIST through the TAP on the top and slice netlists'
 	@echo 'sim-checks         these checks on the slice and RTL, and a deliberate fault for each'
@@ -49,6 +50,18 @@ top-scan-sim:
 	  > $(SIM_DIR)/top_scan/lengths.txt
 	$(SIM_ENV) tests/scan/run_scan.sh dcmp_top_scan_tb $(SIM_DIR)/top_scan $(SIM_DIR)/top_scan/lengths.txt \
 	  $(TOP_SCAN_SLICE_NETLIST) $(TOP_SCAN_NETLIST)
+
+# The same with two scan inputs of the top's own flops swapped: the check
+# must fail.
+top-scan-sim-fault:
+	@mkdir -p $(SIM_DIR)/top_scan_fault
+	tests/scan/chain_lengths.sh top $(SLICE_STITCH_LOG) $(TOP_SCAN_SLICE_NETLIST) $(TOP_STITCH_LOG) $(TOP_SCAN_NETLIST) \
+	  > $(SIM_DIR)/top_scan_fault/lengths.txt
+	tests/scan/swap_scan_inputs.py $(TOP_SCAN_NETLIST) $(SIM_DIR)/top_scan_fault/swapped.v 1000 6000
+	status=0; $(SIM_ENV) tests/scan/run_scan.sh dcmp_top_scan_tb $(SIM_DIR)/top_scan_fault \
+	  $(SIM_DIR)/top_scan_fault/lengths.txt $(TOP_SCAN_SLICE_NETLIST) $(SIM_DIR)/top_scan_fault/swapped.v || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "the scan check gave exit code $$status on swapped scan inputs, not 1"; exit 1; fi
+	@echo 'fault caught: swapped scan inputs'
 
 reset-sim:
 	$(SIM_ENV) tests/reset/run_reset.sh $(SIM_DIR)/reset

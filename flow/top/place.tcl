@@ -1,4 +1,4 @@
-set stage_input pins
+set stage_input stitch
 source flow/common/open_stage.tcl
 
 set_dont_use $::env(DONT_USE)
@@ -7,10 +7,33 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Clock wires are estimated on M5, where the tree will run, not at the platform's average.
 set_wire_rc -clock -layer M5
 
-# a buffer at every switching port
-buffer_ports
+# Timing-driven placement and setup repair take port buffers out again
+# (axi_rd_rvalid lost its own in both), so every signal port that lost its
+# buffer gets a new one, and the nets between the ports and their buffers
+# are left alone from here on.
+set restored 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk pclk tck}} continue
+    set buffered 1
+    set constant 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[string match TIE* [$master getName]]} {
+            set constant 1
+        } elseif {![string match BUF* [$master getName]]} {
+            set buffered 0
+        }
+    }
+    if {$constant || [llength [$net getITerms]] == 0} continue
+    if {!$buffered} {
+        insert_buffer -buffer_cell BUFx3_ASAP7_75t_SL -net [$net getName] -buffer_name port_buffer -net_name port_net
+        incr restored
+    }
+    [$bterm getNet] setDoNotTouch 1
+}
+puts "place: $restored ports got their buffer back"
 
-global_placement -timing_driven -virtual_cts -density 0.6
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -31,7 +31,11 @@ IN_top_floorplan = $(TOP)/synth.v flow/top/floorplan.tcl $(TOP_COMMON)
 IN_top_pdn = $(TOP)/floorplan.odb flow/top/pdn.tcl flow/top/bump_array.tcl $(TOP_COMMON)
 IN_top_bumps = $(TOP)/pdn.odb flow/top/bumps.tcl flow/top/bump_array.tcl
 IN_top_pins = $(TOP)/pdn.odb flow/top/pins.tcl $(TOP_COMMON)
-IN_top_place = $(TOP)/pins.odb flow/top/place.tcl $(TOP_COMMON)
+IN_top_scan = $(TOP)/pins.odb flow/top/scan_swap.tcl $(TOP_COMMON)
+IN_top_global_place = $(TOP)/scan.odb flow/top/global_place.tcl $(TOP_COMMON)
+IN_top_stitch = $(TOP)/global_place.odb flow/top/scan_stitch.tcl $(TOP_COMMON)
+IN_top_equiv = $(TOP)/stitch.func.v $(TOP_RTL_F) $(TOP_RTL) tools/top_equiv.yaml tools/equiv.sh $(TOP_SLICE_LIB)
+IN_top_place = $(TOP)/stitch.odb flow/top/place.tcl $(TOP_COMMON)
 IN_top_cts = $(TOP)/place.odb flow/top/cts.tcl flow/top/slice_clock.tcl $(TOP_CORNER_COMMON)
 IN_top_route = $(TOP)/cts.odb flow/top/route.tcl flow/top/slice_keepouts.tcl $(TOP_CORNER_COMMON)
 IN_top_eco = $(TOP)/route.odb flow/top/eco.tcl flow/top/slice_keepouts.tcl $(TOP_CORNER_COMMON)
@@ -70,7 +74,7 @@ define top_corner_stage
 	@! grep -E '^\[?(ERROR|Error)' $(TOP)/$(1).log
 endef
 
-.PHONY: top top-synth top-floorplan top-pdn top-pins top-place top-cts top-route top-eco top-final top-gds top-flat-ir \
+.PHONY: top top-synth top-floorplan top-pdn top-pins top-scan top-stitch top-equiv top-place top-cts top-route top-eco top-final top-gds top-flat-ir \
   top-flat-ir-fault top-picture
 
 top-synth: $(TOP)/synth.v
@@ -98,6 +102,28 @@ $(TOP)/bumps.toml $(TOP)/bumps_VDD.csv $(TOP)/bumps_VSS.csv &: $(TOP)/stamp/bump
 top-pins: $(TOP)/pins.odb
 $(TOP)/pins.odb: $(TOP)/stamp/pins
 	$(call top_stage,pins)
+
+# Flops become scan flops after the pins, and are stitched into chains by
+# their place after a first global placement.
+top-scan: $(TOP)/scan.odb
+$(TOP)/scan.odb: $(TOP)/stamp/scan
+	$(call top_stage,scan_swap)
+
+$(TOP)/global_place.odb: $(TOP)/stamp/global_place
+	$(call top_stage,global_place)
+
+top-stitch: $(TOP)/stitch.odb
+$(TOP)/stitch.odb $(TOP)/stitch.v $(TOP)/stitch.func.v &: $(TOP)/stamp/stitch
+	$(call top_stage,scan_stitch)
+
+# equivalence of the stitched netlist with the RTL, scan_en held at 0 and the
+# slices compared at their pins
+top-equiv: $(TOP)/equiv.pass
+$(TOP)/equiv.pass: $(TOP)/stamp/equiv
+	rm -f $@
+	THREADS=$(THREADS) $(EQUIV_RUN) $(TOP_NAME) $(TOP_RTL_F) $(TOP)/stitch.func.v $(TOP)/stages \
+	  $(TOP)/equiv tools/top_equiv.yaml $(TOP_LIBS)
+	touch $@
 
 top-place: $(TOP)/place.odb
 $(TOP)/place.odb: $(TOP)/stamp/place
