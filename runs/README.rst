@@ -63,3 +63,12 @@ checker's markers. Area is the standard-cell area without fill.
      - n/a
      - n/a
      - unchanged
+   * - 06 top scan
+     - top, e915f8a
+     - routed, sign-off timing, crossings and structure
+     - +93.6 ps (sign-off, functional)
+     - 0
+     - +12.5 / +5.6 ps; shift +27.0 / +5.6 ps
+     - 0
+     - 12
+     - not recorded
