@@ -72,3 +72,12 @@ checker's markers. Area is the standard-cell area without fill.
      - 0
      - 12
      - not recorded
+   * - 07 slice sign-off
+     - slice, bc33380
+     - GDS, views, whole sign-off run
+     - +35.2 ps (flow)
+     - 0
+     - +17.0 / +10.3 ps
+     - 0
+     - 0
+     - 6,907 um2
