@@ -57,5 +57,14 @@ ran beside it. It was started again with three parallel jobs.
    PASS  gatesim      18 of 18 items passed
    PASS  ir           2 of 2 items passed
 
-The ``drc`` and ``mutants`` checks and the verdict had not finished when
-this record was written.
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS dcmp_slice: 27 passed; not applicable: frozen, antenna,
+   rebuilt, levels, goals, faults, record
+
+The slice signs off (1 hour 11 minutes with three jobs). The recorded
+figures include setup slack +47.1 ps and hold slack +10.8 ps over every
+mode and corner, 20.5 mW on the virus run and 37,189 cells in synthesis.
+The top's whole run, whose ``levels`` check reads this one, is the next
+work.
