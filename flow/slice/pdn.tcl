@@ -72,13 +72,63 @@ add_pdn_connect -grid core -layers {M5 M6} -cut_pitch {0.08 0.322}
 
 # SRAM grid
 # Each SRAM has VDD and VSS strips on M4 across its width. M5 straps cross
-# them and rise to the M6 straps beside the band over the macro row.
+# them and rise to the M6 straps beside the band over the macro row, up to
+# 16 um away. At 0.216 um the history SRAMs under the south band stood out
+# on the flat drop map (the specification's IR section, hot spots), so the
+# straps are 0.504 um wide, on the same centres.
 define_pdn_grid -name sram -macro -cells fakeram_256x64 -voltage_domains CORE -halo 0.54 -starts_with POWER
-add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 0.864 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid sram -layer M5 -width 0.504 -spacing 0.576 -pitch 2.16 -offset 0.356
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6} -cut_pitch {0.08 0.322}
 
 pdngen
+
+# Under a band the cells draw their current over M5 from the M6 straps on
+# either side, up to 16 um away, and the line buffer with its leaf clock
+# buffers under the south band, east of the history SRAMs, stood out on the
+# flat drop map. Every core M5 strap that crosses a band (those east of the
+# SRAMs and in the channels between them) is drawn 0.6 um wide on its own
+# centre, over its whole length: a wider piece on a narrow strap is not a
+# rectangle, which the technology forbids on M5. The straps over the logic
+# between the SRAM rows stay 0.312 um wide, where the first attempt's
+# straps, widened over the whole core, changed the placement and grew the
+# clock tree. The strap's vias stay as the grid generator made them. The
+# straps within 4 um of the core's east and west edges keep their width:
+# the slice's pins on M4 in the bands lie at those edges, and a wider strap
+# there bent their wires into obstructions that the top's router met at
+# the pins.
+set wide [expr {round(0.6 * $dbu)}]
+set edge_clear [expr {round(4.0 * $dbu)}]
+set m5 [[ord::get_db_tech] findLayer M5]
+set widened 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        set straps {}
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia] || [$sbox getTechLayer] ne $m5 || [$sbox getDX] != round(0.312 * $dbu)} continue
+            if {[$sbox xMin] < [$core xMin] + $edge_clear || [$sbox xMax] > [$core xMax] - $edge_clear} continue
+            foreach band $bands {
+                lassign $band low high
+                if {[$sbox yMin] < round($high * $dbu) && [$sbox yMax] > round($low * $dbu)} {
+                    lappend straps $sbox
+                    break
+                }
+            }
+        }
+        foreach sbox $straps {
+            set x_mid [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+            set y1 [$sbox yMin]
+            set y2 [$sbox yMax]
+            odb::dbSBox_destroy $sbox
+            odb::dbSBox_create $swire $m5 [expr {$x_mid - $wide / 2}] $y1 [expr {$x_mid + $wide / 2}] $y2 STRIPE
+            incr widened
+        }
+    }
+}
+if {$widened == 0} {
+    error "pdn: no core M5 strap crosses a band"
+}
+puts "pdn: $widened core M5 straps that cross a band widened to 0.6 um"
 
 set stage_output pdn
 source flow/common/save_stage.tcl

@@ -53,6 +53,19 @@ foreach obstruction [$block getObstructions] {
 if {[llength $bands] != 2} {
     error "views: expected two reserved M6 bands, found [llength $bands]"
 }
+# The M4 blockages beside the pins kept the slice's own router off the
+# edge. They are not metal, so they leave before the abstract is written.
+set m4 [[ord::get_db_tech] findLayer M4]
+set pin_keepouts 0
+foreach obstruction [$block getObstructions] {
+    if {[[$obstruction getBBox] getTechLayer] eq $m4} {
+        odb::dbObstruction_destroy $obstruction
+        incr pin_keepouts
+    }
+}
+if {$pin_keepouts == 0} {
+    error "views: no M4 blockage beside the pins found"
+}
 set lef $views/dcmp_slice.lef
 write_abstract_lef $lef.raw
 
@@ -110,13 +123,104 @@ foreach pin $pin_rects {
     regsub {RECT.*$} [lindex $lines $pin_index] "RECT  $px1 $py1 $px2 $py2 ;" replaced
     lset lines $pin_index $replaced
 }
+# Beside the pins on the east edge the route stage kept the slice's own M4
+# wires 0.3 um off the edge, so there the only M4 metal is each pin's own
+# wire on its track. The abstract's grown obstructions still reach the edge
+# over the whole group of pins, and the top's router then sees its wire at a
+# pin end inside a keep-out of that false metal. Within each group of pins
+# (0.5 um beyond its end pins) the obstructions stop 0.3 um from the edge,
+# and each pin's track from there to the pin is an obstruction of its own.
+set die_right [expr {[[$block getDieArea] xMax] / double($dbu)}]
+set strip_left [expr {$die_right - 0.3}]
+set spans {}
+foreach pin $pin_rects {
+    lassign $pin pin_index pin_layer box
+    lassign $box px1 py1 px2 py2
+    if {$pin_layer eq "M4" && abs($px2 - $die_right) < 0.0005} { lappend spans [list $py1 $py2 $px1] }
+}
+set spans [lsort -real -index 0 $spans]
+set groups {}
+foreach span $spans {
+    lassign $span low high
+    if {[llength $groups] && $low - [lindex $groups end 1] <= 0.5} {
+        lset groups end 1 [expr {max([lindex $groups end 1], $high)}]
+    } else {
+        lappend groups [list $low $high]
+    }
+}
+set groups [lmap group $groups { list [expr {[lindex $group 0] - 0.5}] [expr {[lindex $group 1] + 0.5}] }]
+array set replaced_obs {}
+set clipped 0
+foreach obs $obs_rects {
+    lassign $obs obs_index obs_layer obox
+    if {$obs_layer ne "M4" || [info exists dropped($obs_index)]} continue
+    lassign $obox ox1 oy1 ox2 oy2
+    if {$ox2 <= $strip_left} continue
+    set pieces [list [list $oy1 $oy2]]
+    foreach group $groups {
+        lassign $group low high
+        set next {}
+        foreach piece $pieces {
+            lassign $piece a b
+            if {$b <= $low || $a >= $high} { lappend next $piece; continue }
+            if {$a < $low} { lappend next [list $a $low] }
+            if {$b > $high} { lappend next [list $high $b] }
+            lappend next [list [expr {max($a, $low)}] [expr {min($b, $high)}] clip]
+        }
+        set pieces $next
+    }
+    set rects {}
+    foreach piece $pieces {
+        lassign $piece a b clip
+        set right $ox2
+        if {$clip ne ""} {
+            set right [expr {min($ox2, $strip_left)}]
+            if {$right <= $ox1} continue
+        }
+        lappend rects [format "      RECT  %.3f %.3f %.3f %.3f ;" $ox1 $a $right $b]
+    }
+    if {[llength $pieces] > 1 || [lindex $pieces 0 2] ne ""} {
+        set replaced_obs($obs_index) $rects
+        incr clipped
+    }
+}
+set tracks {}
+foreach span $spans {
+    lassign $span low high pin_left
+    if {$pin_left > $strip_left} {
+        lappend tracks [format "      RECT  %.3f %.3f %.3f %.3f ;" $strip_left $low $pin_left $high]
+    }
+}
+if {![llength $groups] || !$clipped} {
+    error "views: no M4 obstruction reached the pins on the east edge, so the edge clipping found nothing to do"
+}
+puts "views: [llength $spans] pins on the east edge in [llength $groups] groups, $clipped M4 obstructions kept 0.3 um off the edge beside them"
+
 set output [open $lef w]
 set index 0
+set layer ""
+set in_obs 0
+set tracks_written 0
 foreach line $lines {
-    if {![info exists dropped($index)]} { puts $output $line }
+    if {[regexp {^  OBS\s*$} $line]} { set in_obs 1 }
+    if {[regexp {^\s*LAYER\s+(\S+)} $line -> layer] && $in_obs && $layer eq "M4" && !$tracks_written} {
+        puts $output $line
+        foreach track $tracks { puts $output $track }
+        set tracks_written 1
+        incr index
+        continue
+    }
+    if {[info exists replaced_obs($index)]} {
+        foreach rect $replaced_obs($index) { puts $output $rect }
+    } elseif {![info exists dropped($index)]} {
+        puts $output $line
+    }
     incr index
 }
 close $output
+if {!$tracks_written && [llength $tracks]} {
+    error "views: the abstract has no M4 obstruction layer for the pin tracks"
+}
 file delete $lef.raw
 puts "views: $taken obstructions on a pin's own track joined to their pins, [llength $obs_rects] obstructions before"
 
