@@ -215,6 +215,21 @@ $(TOP)/flat_ir.txt: $(TOP)/stamp/flat_ir
 	  $(TOP_SLICE_POWER_FILES) --factor $(TOP_IR_SPOT_FACTOR) > $(TOP)/flat_ir_spots.txt
 	$(call TOP_IR_MAP,flat_ir) --spots $(TOP)/flat_ir_spots.tsv
 
+# Each hot spot of an earlier flat analysis before and after, on one scale:
+# IR_BEFORE_DIR holds that analysis's flat_ir_VDD.csv, flat_ir_VSS.csv and
+# flat_ir_spots.tsv, this build's the maps after. The pictures go to
+# IR_SPOT_MAPS.
+IR_BEFORE_DIR ?=
+IR_SPOT_MAPS ?= doc/images/hot_spots
+.PHONY: top-ir-spot-maps
+top-ir-spot-maps: $(TOP)/flat_ir.txt
+	@test -n "$(IR_BEFORE_DIR)" || { echo "top-ir-spot-maps: give IR_BEFORE_DIR"; exit 1; }
+	rm -f $(IR_SPOT_MAPS)/*.png
+	python3 flow/top/spot_maps.py $(IR_BEFORE_DIR) $(TOP) $(IR_SPOT_MAPS) \
+	  --title-before "$(IR_BEFORE_TITLE)" --title-after "$(IR_AFTER_TITLE)" --limit-pct $(TOP_IR_LIMIT_PCT)
+IR_BEFORE_TITLE ?= before
+IR_AFTER_TITLE ?= after
+
 # The same analysis with three bump columns of every four taken away from each
 # rail must fail.
 top-flat-ir-fault: $(TOP)/flat_ir.txt
