@@ -76,23 +76,16 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.408 -spacing 0.096 -pitch 2.16 -offset 0.45
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.5
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0 -extend_to_boundary
-# M8 and M9 carry the current sideways to the bumps, where each rail has a
-# bump only every 100 um along a row or column. The history SRAMs in the die's
-# corners, farthest from a bump of their rail, stood out on the flat drop
-# map (the specification's IR section, hot spots). No signal runs above M7,
-# so M8 has a strap pair every 5 um, where the first grid had one every
-# 10 um, each 1.5 um wide and 1 um apart (straps over 1 um wide need 1 um),
-# and the M9 straps are 2 um wide, the layer's widest, against 1.6.
-add_pdn_stripe -grid top -layer M8 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0 -extend_to_boundary
 
-# Under each bump column four M9 straps (VDD, VSS, VDD, VSS), 2 um wide at 4 um centres, fit inside the 16 um
-# pad (14 um across), so that a bump of either net lands on two straps of its own.
+# Under each bump column four M9 straps (VDD, VSS, VDD, VSS) at 4 um spacing fit inside the 16 um pad, so that
+# a bump of either net lands on two straps of its own.
 set core_left [ord::dbu_to_microns [[$block getCoreArea] xMin]]
 set first_column [tcl::mathfunc::min {*}[lmap site [bump_sites] { lindex $site 1 }]]
 set column_offset [expr {fmod($first_column - $core_left, 50.0)}]
 foreach shift {-6.0 2.0} {
-    add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 2.0 -pitch 50.0 \
-        -offset [expr {$column_offset + $shift - 0.2}] -extend_to_boundary
+    add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.4 -pitch 50.0 \
+        -offset [expr {$column_offset + $shift}] -extend_to_boundary
 }
 
 # Vias above M6 get a cut pitch of their own, because pdngen's default arrays break the cut spacing rules.
