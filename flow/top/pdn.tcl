@@ -88,6 +88,24 @@ foreach shift {-6.0 2.0} {
         -offset [expr {$column_offset + $shift}] -extend_to_boundary
 }
 
+# Beyond the outer bump columns the die's west and east edges are fed only
+# sideways, and the history SRAMs of the outer slices there stood out on the
+# flat drop map (the specification's IR section, hot spots). Two pairs of
+# M9 straps at the same 4 um pitch fill each edge up to the first column's
+# straps, and take current along the edge to the bump rows over M8.
+set last_column [tcl::mathfunc::max {*}[lmap site [bump_sites] { lindex $site 1 }]]
+set die_left [ord::dbu_to_microns [[$block getDieArea] xMin]]
+set die_right [ord::dbu_to_microns [[$block getDieArea] xMax]]
+set west_first [expr {$first_column - 6.0 - 16.0}]
+set east_first [expr {$last_column + 2.0 + 8.0}]
+if {$west_first - 0.8 < $die_left || $east_first + 12.0 + 1.6 > $die_right} {
+    error "pdn: the edge straps do not fit between the outer bump columns and the die's edges"
+}
+foreach first [list $west_first $east_first] {
+    add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 \
+        -offset [expr {$first - $core_left}] -number_of_straps 2 -extend_to_boundary -allow_out_of_core
+}
+
 # Vias above M6 get a cut pitch of their own, because pdngen's default arrays break the cut spacing rules.
 add_pdn_connect -grid top -layers {M1 M2}
 # The rail vias keep the three columns of cuts that they had under the
