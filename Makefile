@@ -139,6 +139,7 @@ help:
 	@echo 'slice-gds        GDS of the final layout with the kit cells'
 	@echo 'slice-views      LEF, Liberty at three corners, netlist, SPEF and SDC for the top'
 	@echo 'slice-floorplan-check   placed slice against the floorplan and scan targets'
+	@echo 'slice-band-gds          no M6 shape of the slice GDS inside a reserved band'
 	@echo 'slice-floorplan-faults  the same check on deliberately broken copies, which must fail'
 	@echo 'slice            the slice from RTL to GDS and views'
 
@@ -262,6 +263,17 @@ slice-floorplan-faults: $(SLICE)/detail_place.odb
 	  grep -E '^FAIL ' $(SLICE)/floorplan_fault.$$fault.log | sed "s/^/$$fault: /"; \
 	done
 
+# The reserved bands in the slice's GDS: no M6 shape inside them. KLayout's
+# Python reads the GDS; the fault adds one M6 shape in a band and must fail.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+.PHONY: slice-band-gds slice-band-gds-fault
+slice-band-gds: $(SLICE)/final.gds $(SLICE)/report.txt
+	$(KLAYOUT_PYTHON) flow/slice/band_gds.py $(SLICE)/final.gds $(SLICE)/report.txt
+slice-band-gds-fault: $(SLICE)/final.gds $(SLICE)/report.txt
+	if $(KLAYOUT_PYTHON) flow/slice/band_gds.py $(SLICE)/final.gds $(SLICE)/report.txt --fault; then \
+	  echo "the band check passed with an M6 shape in a band"; exit 1; fi
+	@echo 'fault caught: an M6 shape in a band'
+
 slice: $(SLICE)/final.gds $(SLICE_VIEWS) $(SLICE)/floorplan_check.txt $(SLICE)/report.txt
 -include tests/sim.mk
 -include flow/flat.mk
@@ -278,7 +290,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_SLICE_JOBS ?= 6
 SIGNOFF_TOP_JOBS ?= 11
 SIGNOFF_LOGS := build/signoff_logs
-SIGNOFF_OWN_CHECKS := slice-floorplan-check flat-timing vt-share sim-checks top-scan-sim mbist-netlist-sim
+SIGNOFF_OWN_CHECKS := slice-floorplan-check slice-band-gds flat-timing vt-share sim-checks top-scan-sim mbist-netlist-sim
 SIGNOFF_AFTER_TOP := top-flat-ir top-drc-sram-pads
 .PHONY: signoff
 signoff:
