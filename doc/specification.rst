@@ -832,15 +832,18 @@ check runs at the virus power and applies its share divided by 1.25.
 ======= ================= ================== ============================
 level   share at 1.25 x   check at 1 x       grid
 ======= ================= ================== ============================
-slice   0.6%              0.48%              M1 and M2 rails, M5 straps,
-                                             M6 straps outside the bands,
-                                             supply pins on M6
+slice   0.6%              0.48%              M1 and M2 rails, M5 straps
+                                             (0.312 um over the logic,
+                                             0.6 um where they cross a
+                                             band, 0.504 um over the
+                                             SRAMs), M6 straps outside
+                                             the bands, supply pins on M6
 top     1.8%              1.44%              M7 straps on the slices' M6
                                              straps, M8 and M9 under the
                                              bumps; in the spine, M1 and
-                                             M2 rails and M5 and M6
-                                             straps, which stop at the
-                                             slices
+                                             M2 rails, 0.408 um M5
+                                             straps and M6 straps, which
+                                             stop at the slices
 ======= ================= ================== ============================
 
 Run 08 meets both: the slice's check read 0.223% (1.56 mV on VDD) and the
@@ -927,32 +930,75 @@ straps, vias or spread cells can reach.
 ``make top-flat-ir`` lists them in ``build/top/flat_ir_spots.tsv``, with
 the power of what lies under each, and outlines them on the map.
 
-On run 08's layout at 1.25 times the virus power (run 10, power tables of
-run 08), the median pin of the slices dropped 2.45 mV on VDD and 2.80 mV
-on VSS, and that of the top's cells 2.69 and 3.17 mV. The slices held 17
-hot spots, in three places of the slice's own layout, and the top's cells
-none (the south end of the spine reached 1.96 times on VDD). Every slice
-has the same layout, so a place is cleared in every slice at once.
+On run 12's layout and virus window at 1.25 times the virus power, the
+median pin of the slices dropped 2.78 mV on VDD and 3.18 mV on VSS, and
+that of the top's cells 2.98 and 3.51 mV. The map held ten hot spots
+(``make top-flat-ir`` of run 12):
 
-============================================ ======= ============= ========================
-place in the slice                           rail    worst drop    spots (slices)
-============================================ ======= ============= ========================
-history SRAM strip, banks 0 to 2 (their      VDD     5.78 mV       3 (2, 3)
-supply pins, under the south band)           VSS     6.27 mV       2 (0)
-line buffer and leaf clock buffers under     VDD     5.64 mV       6 (1, 2, 3, 5, 6, 7)
-the south band at the east edge              VSS     5.95 mV       3 (0, 1, 2)
-leaf clock buffers and table builder at the  VDD     5.09 mV       3 (3, 6, 7)
-north edge, between the table SRAM pairs
-============================================ ======= ============= ========================
+====== ==== ====== ======== ============================================
+spot   rail level  drop     what lies under it
+====== ==== ====== ======== ============================================
+H1     VDD  slice  6.29 mV  line buffer and leaf clock buffers under the
+                            south band, east edge (``u_slice1``)
+H2     VDD  slice  6.18 mV  history SRAM bank 0 (``u_slice3``, at the
+                            die's east edge)
+H3     VDD  slice  6.14 mV  history SRAM bank 3 and the line buffer
+                            (``u_slice2``)
+H4     VDD  slice  5.96 mV  line buffer and leaf clock buffers
+                            (``u_slice3``)
+H5     VDD  slice  5.76 mV  history SRAM bank 1 (``u_slice3``)
+H6     VDD  top    6.97 mV  the spine's south end: AXI write master and
+                            clock buffers under the band's height
+H7     VSS  slice  6.90 mV  line buffer and leaf clock buffers
+                            (``u_slice2``)
+H8     VSS  slice  6.74 mV  history SRAM bank 0 (``u_slice0``, at the
+                            die's west edge)
+H9     VSS  slice  6.35 mV  line buffer and leaf clock buffers
+                            (``u_slice1``)
+H10    VSS  top    7.50 mV  the spine's south end, as H6
+====== ==== ====== ======== ============================================
 
-Every spot lies under a reserved band or at its edge, where the cells and
-SRAMs are fed over M5 from the M6 straps on either side.
+Three causes lie under them. Under a band the slice's cells and SRAMs
+draw their current over M5 from the M6 straps on either side, up to 16 um
+away. The spine keeps M6 free at the bands' heights too, so its cells
+there are fed the same way, over M5 straps that were 0.12 um wide. And
+the history SRAMs of the outer slices lie at the die's west and east
+edges, beyond the outer bump columns, where the nearest M9 straps of
+their rail ran under those columns.
 
-Hot spots are cleared with added straps and vias and by spreading clock
-buffers. A first attempt (run 10) widened the slice's M5 straps to 0.6 um
-and padded the clock buffers apart. Timing held, but the wider straps
-changed the placement, the tree grew from 277 to 435 buffers and the worst
-drop rose, so the attempt was taken back and the spots above are open.
+Each cause got its own change, in the flow scripts:
+
+- slice: the SRAM grid's M5 straps 0.504 um wide (0.216 before), and
+  every core M5 strap that crosses a band 0.6 um wide over its whole
+  length, except within 4 um of the core's sides, where the pins are
+  (M5 allows only rectangles, so a strap cannot be wide in the band
+  alone). The straps over the logic between the SRAM rows keep 0.312 um;
+- slice: the route stage keeps the slice's own M4 wires 0.3 um off the
+  east edge beside the pins, and the abstract there holds only the pins'
+  own tracks, so that the top's wires at the pins see no false
+  obstruction (the changed routing had left end-of-line markers there);
+- top: the spine's M5 straps 0.408 um wide, with the rail vias held to
+  their three columns;
+- top: two VDD and VSS pairs of M9 straps along each of the die's west and
+  east edges, which join M8 at every crossing.
+
+No clock buffer was moved. With the M5 straps widened the tree builder
+made smaller leaf clusters (399 buffers, 278 before) at a lower clock
+power (3.12 against 3.20 mW a slice). Wider and denser M8 and M9 over the
+whole die were tried and taken back: they lowered every pin, the medians
+with them, so more squares stood at twice the median, and with 2 um M9
+straps the grid generator left out a VDD strap under every bump column.
+
+On run 13's map (release 1.0) the worst drop is 5.66 mV on VDD and 5.99 mV
+on VSS, against 6.97 and 7.50 mV. Seven of the ten spots are under twice
+the median of their rail and level. H1, H3 and H4 at the line buffer are
+not (2.11, 2.09 and 2.00 times), and the map holds five hot spots: four
+in the squares of H1 (two), H3 and H4, where the tree now has a branch
+buffer (``clkbuf_4_10__f_clk``) under the south band beside the line
+buffer, and one at the spine's southern edge just below H6 (2.03 times).
+They are open. Spreading the clock buffers under the south band is
+the next step. Run 13 gives each spot before and after, with maps on one
+scale.
 
 Testbench memory model
 ----------------------

@@ -129,3 +129,14 @@ checker's markers. Area is the standard-cell area without fill.
      - 0
      - 0 (router); 14,823 M4.W.3 at sign-off
      - slice 6,907 um2, top 9,984 um2
+   * - 13 release 1.0
+     - slice and top, 6758c95
+     - grid changes against the hot spots; make signoff from a clean
+       checkout (slice PASS, top FAIL on routing and drc), ``--release`` at
+       the slice (PASS); flat checks
+     - +57.8 ps slice, +112.8 ps top (sign-off); +46.3 ps flat
+     - 0
+     - +26.6 / +10.8 ps slice, +37.9 / +10.5 ps top; +32.4 / +2.2 ps flat
+     - 0
+     - 0 (router); 7,664 end-of-line and M4.W.3 markers at sign-off
+     - slice 6,873 um2, top 9,779 um2
