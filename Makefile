@@ -120,7 +120,7 @@ CELL_GDS := $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_
 
 .PHONY: help slice slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-ci \
   slice-report slice-abstract slice-equiv slice-cts slice-route slice-eco slice-final slice-gds \
-  slice-views slice-floorplan-check slice-floorplan-faults tools-versions FORCE
+  slice-views slice-floorplan-check slice-floorplan-faults slice-pdn-fault tools-versions FORCE
 
 help:
 	@echo 'slice-synth      synthesize the slice at the slow corner'
@@ -141,6 +141,7 @@ help:
 	@echo 'slice-floorplan-check   placed slice against the floorplan and scan targets'
 	@echo 'slice-band-gds          no M6 shape of the slice GDS inside a reserved band'
 	@echo 'slice-floorplan-faults  the same check on deliberately broken copies, which must fail'
+	@echo 'slice-pdn-fault  the grid with its SRAM via pads as generated, whose check must fail'
 	@echo 'slice            the slice from RTL to GDS and views'
 
 tools-versions:
@@ -273,6 +274,16 @@ slice-band-gds-fault: $(SLICE)/final.gds $(SLICE)/report.txt
 	if $(KLAYOUT_PYTHON) flow/slice/band_gds.py $(SLICE)/final.gds $(SLICE)/report.txt --fault; then \
 	  echo "the band check passed with an M6 shape in a band"; exit 1; fi
 	@echo 'fault caught: an M6 shape in a band'
+
+# The grid's check of its via pads on the SRAM supply strips, on a grid
+# drawn with the pads as the grid generator made them, must fail.
+slice-pdn-fault: $(SLICE)/floorplan.odb $(SRAM_LIB)
+	@mkdir -p $(SLICE)/pdn_fault
+	cp $(SLICE)/floorplan.odb $(SLICE)/pdn_fault/
+	if PDN_FAULT=keep_sram_pads $(subst STAGE_DIR=$(SLICE),STAGE_DIR=$(SLICE)/pdn_fault,$(PNR_ENV)) \
+	  $(PNR) -log $(SLICE)/pdn_fault/pdn.log flow/slice/pdn.tcl > /dev/null 2>&1; then \
+	  echo "the grid passed with its via pads as high as the SRAM strips"; exit 1; fi
+	grep -E 'pdn: [0-9]+ of [0-9]+ M4 via pads' $(SLICE)/pdn_fault/pdn.log
 
 slice: $(SLICE)/final.gds $(SLICE_VIEWS) $(SLICE)/floorplan_check.txt $(SLICE)/report.txt
 -include tests/sim.mk

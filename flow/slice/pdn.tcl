@@ -144,6 +144,136 @@ if {$widened == 0} {
 }
 puts "pdn: $widened core M5 straps that cross a band widened to 0.6 um"
 
+# Each SRAM's VDD and VSS strips on M4 are 96 nm high, and the grid
+# generator draws each M4 to M5 via onto a strip with an M4 pad as high as
+# the strip. The kit's rule M4.W.3 forbids an M4 vertical edge of an even
+# multiple of the 24 nm minimum width. Merged with the strip, the pad adds
+# no edge; but a check of the slice's own shapes against an SRAM whose
+# metal is not drawn (the top's GDS holds the SRAM as an empty cell) sees
+# the 96 nm pad alone. Each such via is drawn again with its M4 pad inside
+# the strip and as high as the largest odd multiple of 24 nm that the strip
+# holds (72 nm), with the same cuts in the same places, so that the pad is
+# legal on its own. The strips are found from the SRAM's pins.
+set tech [ord::get_db_tech]
+set m4 [$tech findLayer M4]
+set v4 [$tech findLayer V4]
+set unit [expr {round(0.024 * $dbu)}]
+set strips [dict create VDD {} VSS {}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+    set xform [$inst getTransform]
+    foreach mterm [[$inst getMaster] getMTerms] {
+        set net_name [$mterm getName]
+        if {$net_name ni {VDD VSS}} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[$box getTechLayer] ne $m4} continue
+                set rect [$box getBox]
+                $xform apply $rect
+                dict lappend strips $net_name [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+            }
+        }
+    }
+}
+# the strip, of the net's, that holds the point x y
+proc pdn_strip_at {strips x y} {
+    foreach strip $strips {
+        lassign $strip x1 y1 x2 y2
+        if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} { return $strip }
+    }
+    return {}
+}
+set new_vias [dict create]
+set redrawn 0
+set cuts_per_via [dict create]
+if {![info exists ::env(PDN_FAULT)] || $::env(PDN_FAULT) ne "keep_sram_pads"} {
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            set moves {}
+            foreach sbox [$swire getWires] {
+                if {![$sbox isVia]} continue
+                set via [$sbox getBlockVia]
+                if {$via eq "NULL"} continue
+                set pad {}
+                set cuts 0
+                foreach shape [$via getBoxes] {
+                    if {[$shape getTechLayer] eq $m4} { set pad $shape }
+                    if {[$shape getTechLayer] eq $v4} { incr cuts }
+                }
+                if {$pad eq "" || $cuts == 0} continue
+                lassign [$sbox getViaXY] x y
+                set strip [pdn_strip_at [dict get $strips $net_name] $x $y]
+                if {$strip eq ""} continue
+                lassign $strip sx1 sy1 sx2 sy2
+                set height [expr {(($sy2 - $sy1) / $unit - (($sy2 - $sy1) / $unit + 1) % 2) * $unit}]
+                set y_mid [expr {($sy1 + $sy2) / 2}]
+                set py1 [expr {$y_mid - $height / 2 - $y}]
+                set py2 [expr {$py1 + $height}]
+                set key [list [$via getName] $py1 $py2]
+                if {![dict exists $new_vias $key]} {
+                    set name [format "%s_m4pad%d" [$via getName] $height]
+                    if {$py1 != -$height / 2} { append name [format "_%d" [expr {$py1 + $height / 2}]] }
+                    set redrawn_via [odb::dbVia_create $block $name]
+                    foreach shape [$via getBoxes] {
+                        if {[$shape getTechLayer] eq $m4} {
+                            odb::dbBox_create $redrawn_via $m4 [$shape xMin] $py1 [$shape xMax] $py2
+                        } else {
+                            odb::dbBox_create $redrawn_via [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+                        }
+                    }
+                    dict set new_vias $key $redrawn_via
+                    dict set cuts_per_via $name $cuts
+                }
+                lappend moves [list $sbox [dict get $new_vias $key] $x $y [$sbox getWireShapeType]]
+            }
+            foreach move $moves {
+                lassign $move sbox redrawn_via x y shape_type
+                odb::dbSBox_destroy $sbox
+                odb::dbSBox_create $swire $redrawn_via $x $y $shape_type
+                incr redrawn
+            }
+        }
+    }
+}
+puts "pdn: $redrawn M4 to M5 vias onto SRAM supply strips drawn again with their M4 pad inside the strip"
+dict for {name cuts} $cuts_per_via {
+    puts [format "pdn: via %s, %d V4 cuts of %.1f ohm, %.2f ohm" $name $cuts [$v4 getResistance] [expr {[$v4 getResistance] / $cuts}]]
+}
+
+# Every M4 via shape of the grid on an SRAM strip lies inside the strip, and
+# its vertical edges are an odd multiple of 24 nm.
+set on_strips 0
+set bad_pads 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia]} continue
+            set via [$sbox getBlockVia]
+            if {$via eq "NULL"} { set via [$sbox getTechVia] }
+            lassign [$sbox getViaXY] x y
+            set strip [pdn_strip_at [dict get $strips $net_name] $x $y]
+            if {$strip eq ""} continue
+            lassign $strip sx1 sy1 sx2 sy2
+            foreach shape [$via getBoxes] {
+                if {[$shape getTechLayer] ne $m4} continue
+                incr on_strips
+                set height [expr {[$shape yMax] - [$shape yMin]}]
+                if {$height % $unit != 0 || ($height / $unit) % 2 == 0 || $x + [$shape xMin] < $sx1 || $x + [$shape xMax] > $sx2
+                    || $y + [$shape yMin] < $sy1 || $y + [$shape yMax] > $sy2} {
+                    incr bad_pads
+                }
+            }
+        }
+    }
+}
+if {$on_strips == 0} {
+    error "pdn: no via of the grid found on an SRAM supply strip"
+}
+if {$bad_pads} {
+    error "pdn: $bad_pads of $on_strips M4 via pads on SRAM supply strips are not an odd multiple of 24 nm high inside their strip"
+}
+puts "pdn: $on_strips M4 via pads on SRAM supply strips, each an odd multiple of 24 nm high inside its strip"
+
 # Each SRAM's strap pads keep 40 nm from the pins' side: no M4 via shape of
 # the SRAM grid may reach within 64 nm of that edge (24 nm of pin and 40 of
 # spacing).
