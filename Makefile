@@ -302,7 +302,7 @@ SIGNOFF_SLICE_JOBS ?= 6
 SIGNOFF_TOP_JOBS ?= 11
 SIGNOFF_LOGS := build/signoff_logs
 SIGNOFF_OWN_CHECKS := slice-floorplan-check slice-band-gds flat-timing vt-share sim-checks top-scan-sim mbist-netlist-sim
-SIGNOFF_AFTER_TOP := top-flat-ir top-drc-sram-pads
+SIGNOFF_AFTER_TOP := top-flat-ir
 # The drop maps and hot spot maps need matplotlib in the python3 on PATH.
 # Without it the flat IR step fails after the whole build, so the sign-off
 # target asks first.

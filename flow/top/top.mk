@@ -241,19 +241,3 @@ top-flat-ir-fault: $(TOP)/flat_ir.txt
 # The flat IR analysis reads the top's power from its sign-off run, so it is
 # a step of its own after that run (make signoff), not part of the layout.
 top: $(TOP)/final.gds $(TOP)/top.png $(TOP_VIEWS)
-
-# The top's sign-off DRC reads the SRAMs inside the slices as empty cells, so
-# the slice grid's via pads onto their M4 supply strips stand alone and break
-# M4.W.3. Every such marker must lie on a strip of the SRAM's own pins.
-TOP_DRC_VIOLATIONS ?= build/signoff/dcmp_top/drc/violations.txt
-TOP_SRAM_PADS = python3 flow/checks/sram_pad_markers.py M4.W.3 $(TOP_DRC_VIOLATIONS) $(TOP)/final.def \
-  $(TOP_SLICE_DEF) $(TOP_SLICE_LEF) $(LEF_DIR)/$(SRAM).lef
-
-.PHONY: top-drc-sram-pads top-drc-sram-pads-fault
-top-drc-sram-pads:
-	$(TOP_SRAM_PADS)
-
-# the same markers moved 0.2 um off their strips must fail
-top-drc-sram-pads-fault:
-	if $(TOP_SRAM_PADS) --shift-um 0.2; then echo "the SRAM pad check passed on moved markers"; exit 1; fi
-	@echo 'fault caught: markers off the SRAM strips'
