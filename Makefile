@@ -120,7 +120,7 @@ CELL_GDS := $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_
 
 .PHONY: help slice slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-ci \
   slice-report slice-abstract slice-equiv slice-cts slice-route slice-eco slice-final slice-gds \
-  slice-views slice-floorplan-check slice-floorplan-faults slice-pdn-fault tools-versions FORCE
+  slice-views slice-floorplan-check slice-floorplan-faults slice-pdn-fault path-stages tools-versions FORCE
 
 help:
 	@echo 'slice-synth      synthesize the slice at the slow corner'
@@ -274,6 +274,12 @@ slice-band-gds-fault: $(SLICE)/final.gds $(SLICE)/report.txt
 	if $(KLAYOUT_PYTHON) flow/slice/band_gds.py $(SLICE)/final.gds $(SLICE)/report.txt --fault; then \
 	  echo "the band check passed with an M6 shape in a band"; exit 1; fi
 	@echo 'fault caught: an M6 shape in a band'
+
+# Setup paths of a built level stage by stage (flow/checks/path_stages.tcl):
+# make path-stages LEVEL=top PATHS='{from to}' [PATH_BUILD=other/build]
+PATH_BUILD ?= build
+path-stages:
+	BUILD=$(PATH_BUILD) LEVEL=$(LEVEL) LIBS="$(SLOW_LIBS)" PATHS='$(PATHS)' $(PNR) flow/checks/path_stages.tcl
 
 # The grid's check of its via pads on the SRAM supply strips, on a grid
 # drawn with the pads as the grid generator made them, must fail.
