@@ -908,7 +908,10 @@ and the flat analysis 0.996% and 1.071% at 1.25 times (242.8 mW). On
 release 1.0's build (run 14) the slice draws 22.97 mW and the engine
 194.9 mW; the slice's check reads 0.144% on VDD and 0.152% on VSS, the
 top's 1.36% and 1.34%, and the flat analysis 0.763% and 0.841% at 1.25
-times (243.7 mW).
+times (243.7 mW). On release 1.1's build (run 16) the slice draws 22.97 mW
+and the engine 195.2 mW; the slice's check reads 0.146% and 0.152%, the
+top's 1.36% and 1.34%, and the flat analysis 0.773% and 0.840% at 1.25
+times (244.0 mW).
 
 Drop maps
 ~~~~~~~~~
@@ -1024,6 +1027,18 @@ clock buffer at the spine's southern edge) and 1.91 times (VSS). Every
 spot of run 12 and of run 13 is under the bar, some by thin margins (H2
 of run 12 at 1.98 times, H5 of run 13 at 1.97 times). Run 14 gives each spot
 before and after, with maps on one scale.
+
+Release 1.1 (run 16) changed only the height of the slice grid's via pads
+onto the SRAM strips: 72 nm, an odd multiple of M4's 24 nm minimum width,
+inside the 96 nm strip, with the same cuts, so that each pad is a legal
+shape whether or not the memory's metal is drawn under it. The slice
+placed anew with it, and so did the top. On its map the worst drop is 5.41 mV on VDD and 5.88 mV on VSS, and
+two squares on VDD stand at twice the median again, both where the
+spine's south end meets ``u_slice1``'s east edge, midway between the
+south row's VDD bumps: the slice's output buffers under the south band
+(2.00 times, 5.41 mV; 1.96 times in run 14) and the top's clock and
+write-master cells (2.08 times, 5.27 mV; 1.97 times in run 14). Run 16's
+record gives the squares nearest the bar in both runs, with maps.
 
 Testbench memory model
 ----------------------

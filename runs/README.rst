@@ -165,3 +165,16 @@ checker's markers. Area is the standard-cell area without fill.
      - 0
      - 0 (router, after the route stage's repair rounds); 1,096 M4.W.3 at sign-off
      - slice 6,924 um2, top 9,471 um2
+   * - 16 release 1.1
+     - slice and top, bbdba1a
+     - via pads onto the SRAM strips 72 nm high, the M4.W.3 row removed;
+       make signoff from a clean checkout (slice PASS, top PASS),
+       ``--release`` at both levels (slice PASS, top PASS), two
+       more DRC draws a level; flat checks (two hot spots at 2.00 and 2.08
+       times the median); run 13's layout rebuilt for the slack trace
+     - +43.5 ps slice, +75.6 ps top (sign-off); +37.7 ps flat
+     - 0
+     - +12.3 / +12.1 ps slice, +45.4 / +18.0 ps top; +36.4 / +6.4 ps flat
+     - 0
+     - 0 (router, after the route stage's two keep-out rounds); 0 at sign-off
+     - slice 6,919 um2, top 9,872 um2
