@@ -117,7 +117,7 @@ from 20:07 the top's ``--release`` run. The top's two ``--seed`` draws
 were started three times: beside the top's sign-off run at 18:43 and
 stopped at 18:56, when memory ran down to 1 GB, before they had judged
 anything; again at 19:20 and 19:55 with two jobs each, and stopped at
-20:36, since at that pace they would have run past the session; and a
+20:36, since at that pace they would have taken over five hours; and a
 third time from 20:36 with eight jobs each (see DRC windows). None of
 them changed a step of ``make signoff``.
 
