@@ -71,6 +71,14 @@ names = ["axi_rd_arburst", "axi_rd_arsize", "axi_wr_awburst", "axi_wr_awsize"]
 reason = "every read burst is INCR of full 256-bit beats and every write burst INCR of full 512-bit beats"
 
 [[allow]]
+what = "constant_output"
+names = ["axi_rd_arlen[2]", "axi_rd_arlen[3]", "axi_rd_arlen[4]", "axi_rd_arlen[5]", "axi_rd_arlen[6]", "axi_rd_arlen[7]",
+         "axi_wr_awlen[1]", "axi_wr_awlen[2]", "axi_wr_awlen[3]", "axi_wr_awlen[4]", "axi_wr_awlen[5]", "axi_wr_awlen[6]", "axi_wr_awlen[7]",
+         "axi_rd_araddr[0]", "axi_rd_araddr[1]", "axi_rd_araddr[2]", "axi_rd_araddr[3]", "axi_rd_araddr[4]",
+         "axi_wr_awaddr[0]", "axi_wr_awaddr[1]", "axi_wr_awaddr[2]", "axi_wr_awaddr[3]", "axi_wr_awaddr[4]", "axi_wr_awaddr[5]", "axi_wr_awaddr[6]"]
+reason = "a read burst has at most 4 beats and a write burst at most 2, and every read starts on a 32-byte and every write on a 128-byte boundary, so these bits are tied to 0"
+
+[[allow]]
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "the registers are 32-bit words, and the two low address bits select no byte"
@@ -88,14 +96,14 @@ scheme = "qualified"
 from = ["u_desc_queue.gen_entry[*].stored"]
 to = ["u_dispatch.pending_desc"]
 gated_by = ["u_desc_queue.u_write_pointer_sync.stage"]
-reason = "a descriptor word is read only once the synchronized write pointer shows it written, and it stays until it is popped"
+reason = "a descriptor word is read only once the synchronized write pointer shows it written, and an entry changes only when it is written, through either reset too, so it stays until it is popped"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_done_queue.gen_entry[*].stored"]
 to = ["u_apb.pop_bytes", "u_apb.apb_prdata"]
 gated_by = ["u_done_queue.u_write_pointer_sync.stage"]
-reason = "a completion entry is read only once the synchronized write pointer shows it written, and it stays until it is popped"
+reason = "a completion entry is read only once the synchronized write pointer shows it written, and an entry changes only when it is written, through either reset too, so it stays until it is popped"
 
 [[crossing]]
 scheme = "qualified"
@@ -113,8 +121,8 @@ reason = "each reset is asserted asynchronously and released through the reset s
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-to = ["u_tap.state", "u_tap.instruction", "u_tap.mbist_request"]
-reason = "trst_n clears the TAP controller, instruction and request registers directly, so that the TAP resets with tck stopped. The tester holds tms high as trst_n is released, which keeps the controller in Test-Logic-Reset, where none of these registers changes."
+to = ["u_tap.state", "u_tap.instruction", "u_tap.mbist_request", "u_tap.tdo"]
+reason = "trst_n clears the TAP controller, instruction, request and tdo registers directly, so that the TAP resets with tck stopped. The tester holds tms high as trst_n is released, which keeps the controller in Test-Logic-Reset, where none of these registers changes."
 
 [power]
 workload = "test=virus"

@@ -2,7 +2,6 @@ module dcmp_async_fifo #(
   parameter int WIDTH = 8
 ) (
   input  logic             write_clk,
-  input  logic             write_rst_n,
   input  logic             scan_en,
   input  logic             write_clear,
   input  logic             push,
@@ -61,7 +60,9 @@ module dcmp_async_fifo #(
     end
   end
 
-  // one clock gate per entry
+  // One clock gate per entry. The reading side sees the writer's reset only some of its own cycles later
+  // and may read a valid entry until then, so an entry's gate takes no reset term: an entry changes only
+  // when it is written, never during reset.
   for (genvar i = 0; i < 8; i++) begin : gen_entry
     logic             entry_clk;
     logic [WIDTH-1:0] stored;
@@ -69,7 +70,7 @@ module dcmp_async_fifo #(
     dcmp_clock_gate u_gate (
       .clk(write_clk),
       .enable(push & ~full & ~write_clear & (write_bin[2:0] == 3'(i))),
-      .rst_n(write_rst_n),
+      .rst_n(1'b1),
       .scan_en(scan_en),
       .clk_gated(entry_clk)
     );

@@ -39,7 +39,10 @@ module dcmp_axi_read (
   logic [7:0][3:0]   burst_words;
   logic [7:0]        eligible;
   logic [7:0]        eligible_q;
+  logic [7:0]        candidates;
   logic [7:0]        in_credit_q;
+  logic [34:0]       ar_address;
+  logic [1:0]        ar_length;
 
   logic [2:0]        round_robin;
   logic [2:0]        grant_index;
@@ -79,26 +82,32 @@ module dcmp_axi_read (
     end
   end
 
+  // The eligibility register is one cycle old. A slice whose state changes in that cycle by other means
+  // than a grant is left out: a start pulse loads a new stream's length and address, so the slice waits
+  // a cycle for eligibility from them, and a stop or an error that arrives meanwhile takes the slice out
+  // of the grant at once. Credits only grow between the two cycles, except by a grant to the slice.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       eligible_q <= '0;
     end else begin
-      eligible_q <= eligible & ~grant_onehot;
+      eligible_q <= eligible & ~grant_onehot & ~start;
     end
   end
+
+  assign candidates = eligible_q & ~stop & ~error;
 
   always_comb begin
     grant_index = '0;
     grant_found = 1'b0;
     for (int offset = 0; offset < 8; offset++) begin
-      if (!grant_found && eligible_q[3'(round_robin + 3'(offset))]) begin
+      if (!grant_found && candidates[3'(round_robin + 3'(offset))]) begin
         grant_found = 1'b1;
         grant_index = 3'(round_robin + 3'(offset));
       end
     end
   end
 
-  // The eligibility register is one cycle old, so the slice granted now is left out of it.
+  // The slice granted now is left out of the eligibility register.
   assign grant = grant_found & (request_count != 2'd2);
 
   always_comb begin
@@ -198,11 +207,14 @@ module dcmp_axi_read (
   always_ff @(posedge clk) begin
     if (request_load && request_count != 2'd0) begin
       axi_rd_arid <= request_entry[request_read_slot][39:37];
-      axi_rd_araddr <= {request_entry[request_read_slot][36:2], 5'd0};
-      axi_rd_arlen <= {6'd0, request_entry[request_read_slot][1:0]};
+      ar_address <= request_entry[request_read_slot][36:2];
+      ar_length <= request_entry[request_read_slot][1:0];
     end
   end
 
+  // the aligned low address bits and the unused length bits are tied
+  assign axi_rd_araddr = {ar_address, 5'd0};
+  assign axi_rd_arlen = {6'd0, ar_length};
   assign axi_rd_arsize = 3'd5;
   assign axi_rd_arburst = 2'd1;
 

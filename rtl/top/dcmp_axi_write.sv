@@ -111,6 +111,8 @@ module dcmp_axi_write (
 
   // AW path
   logic [1:0][36:0]  address_entry;
+  logic [32:0]       aw_address;
+  logic              aw_length;
   logic              address_write_slot;
   logic              address_read_slot;
   logic [1:0]        address_count;
@@ -403,11 +405,14 @@ module dcmp_axi_write (
   always_ff @(posedge clk) begin
     if (aw_load && address_count != 2'd0) begin
       axi_wr_awid <= address_entry[address_read_slot][36:34];
-      axi_wr_awaddr <= {address_entry[address_read_slot][33:1], 7'd0};
-      axi_wr_awlen <= {7'd0, address_entry[address_read_slot][0]};
+      aw_address <= address_entry[address_read_slot][33:1];
+      aw_length <= address_entry[address_read_slot][0];
     end
   end
 
+  // the aligned low address bits and the unused length bits are tied
+  assign axi_wr_awaddr = {aw_address, 7'd0};
+  assign axi_wr_awlen = {7'd0, aw_length};
   assign axi_wr_awsize = 3'd6;
   assign axi_wr_awburst = 2'd1;
 

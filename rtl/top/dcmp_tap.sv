@@ -125,8 +125,11 @@ module dcmp_tap (
     end
   end
 
-  always_ff @(negedge tck) begin
-    if (state == SHIFT_DR) begin
+  // trst_n clears tdo too, so that it is low from the assertion of trst_n without a tck edge
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      tdo <= 1'b0;
+    end else if (state == SHIFT_DR) begin
       tdo <= dr_shift[0];
     end else if (state == SHIFT_IR) begin
       tdo <= ir_shift[0];

@@ -162,7 +162,6 @@ module dcmp_top (
 
   dcmp_async_fifo #(.WIDTH(143)) u_desc_queue (
     .write_clk(pclk),
-    .write_rst_n(apb_rst_n),
     .scan_en(scan_en),
     .write_clear(apb_both_in_reset),
     .push(desc_push),
@@ -190,7 +189,6 @@ module dcmp_top (
 
   dcmp_async_fifo #(.WIDTH(52)) u_done_queue (
     .write_clk(clk),
-    .write_rst_n(core_rst_n),
     .scan_en(scan_en),
     .write_clear(core_both_in_reset),
     .push(done_push),
@@ -413,9 +411,11 @@ module dcmp_top (
     .q(mbist_request_at_core)
   );
 
+  // Out of reset every term below is at rest, and the MBIST controller judges a request that is still set
+  // in its first cycle, so the reset value is that of an idle engine.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      engine_busy <= 1'b1;
+      engine_busy <= 1'b0;
     end else begin
       engine_busy <= (|active) | pending | ~desc_empty | ~(&(read_idle & write_idle));
     end
