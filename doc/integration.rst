@@ -45,7 +45,8 @@ the chip's own driver counts once. The timing model leaves out path
 exceptions that name ``-through`` or ``-to`` points, so it can be tighter
 than the block's sign-off. The ten bits of ``axi_rd_arburst``,
 ``axi_rd_arsize``, ``axi_wr_awburst`` and ``axi_wr_awsize`` are constant
-and carry no arc.
+and carry no arc, as are ``axi_rd_arlen[7:2]``, ``axi_wr_awlen[7:1]``,
+``axi_rd_araddr[4:0]`` and ``axi_wr_awaddr[6:0]``, which are tied to 0.
 
 ============ ==================== ========= ===================================
 model        library              supply    ``clk`` to ``axi_rd_arvalid`` rise
@@ -120,8 +121,9 @@ quarter of their clock's period in both modes. The resets are bounded
 inside the block by a maximum delay of 1,176 ps from the port (10 ns in
 shift) and have no hold relation to any clock.
 
-Every AXI output comes from a register and every AXI input goes into one,
-so no path runs through the block from an input to an output.
+Every AXI output that is not tied comes from a register and every AXI
+input goes into one, so no path runs through the block from an input to
+an output.
 
 Floorplan and pins
 ------------------
@@ -193,7 +195,8 @@ Software sequence
 #. Write any value to ``PUSH`` (0x02C). A push to a full queue (``STATUS``
    bits 3:0 at 8) answers PSLVERR and changes nothing.
 #. Set ``CTRL`` bit 0 to enable ``irq``, which is high while the bit is set
-   and the completion queue holds an entry, and low during any reset.
+   and the completion queue holds an entry. It falls by the third ``pclk``
+   edge after a reset is asserted.
 #. On ``irq``, read ``POP`` (0x030) for the tag (bits 15:0), the code (bits
    19:16) and valid (bit 31), then ``POP_BYTES`` (0x034) for the bytes
    written. Repeat while ``STATUS`` bits 7:4 (completion queue level) are
@@ -201,11 +204,13 @@ Software sequence
    ``POP_BYTES`` unchanged.
 
 ``PUSH`` and ``POP`` also answer PSLVERR while either reset is in progress
-and until the queues are live again. An access that starts in the two
-``pclk`` cycles after ``presetn`` rises waits with ``apb_pready`` low and
-then completes. Completion entries follow the order in which streams
-end, which is free between slices. The end codes are listed in the
-Tanager-DCMP interface, section Descriptor and completion.
+and until the queues are live again. The APB side sees ``rst_n`` two
+``pclk`` edges after it falls, so a ``PUSH`` or ``POP`` that acts before
+then completes normally, and a descriptor pushed then is lost with the
+queue. An access that starts in the two ``pclk`` cycles after ``presetn``
+rises waits with ``apb_pready`` low and then completes. When entries post,
+their order and the end codes are given in the Tanager-DCMP interface,
+section Descriptor and completion.
 
 Memory test
 -----------

@@ -118,7 +118,8 @@ Chains 0 to 31 are the slices' own (slice *s* owns chains 4\ *s* to
 APB registers
 -------------
 
-Every register is 32 bits wide. Reads of undefined addresses return 0
+Every register is 32 bits wide, and the RW registers and ``POP_BYTES``
+reset to 0. Reads of undefined addresses return 0
 with PSLVERR low, and writes to them are ignored. Fields not listed read
 0.
 
@@ -154,16 +155,19 @@ Meeting requests
   answers PSLVERR, and leaves ``POP_BYTES`` unchanged.
 - While either reset is in progress (``rst_n`` low, ``presetn`` low, or
   either not yet released into both clock domains), ``PUSH`` and ``POP``
-  answer PSLVERR and change nothing. The APB side leaves reset two
-  ``pclk`` cycles after ``presetn`` rises. An access that starts before
-  then waits in its access phase with ``apb_pready`` low and then
-  completes normally, so an access in the first cycle after ``presetn``
-  rises is never lost. ``PUSH`` and ``POP`` in such an access still answer
+  answer PSLVERR and change nothing. The APB side sees ``rst_n`` two
+  ``pclk`` edges after it falls, so a ``PUSH`` or ``POP`` that acts before
+  then completes normally, and a descriptor pushed then is lost with the
+  queue. The APB side leaves reset two ``pclk`` cycles after ``presetn``
+  rises. An access that starts before then waits in its access phase
+  with ``apb_pready`` low and then completes normally, so an access in
+  the first cycle after ``presetn`` rises is never lost. ``PUSH`` and ``POP`` in such an access still answer
   PSLVERR, as above.
 - ``PUSH`` and ``POP`` work again about 110 ns after the later reset ends.
   ``STATUS`` bit 17 is low from then on.
 - ``irq`` is high while ``CTRL`` bit 0 is set and the completion queue
-  holds an entry. It is low during any reset.
+  holds an entry. It falls by the third ``pclk`` edge after a reset is
+  asserted.
 
 Descriptor and completion
 -------------------------
@@ -175,11 +179,12 @@ when the descriptor is pushed. A descriptor that fails the check takes no
 slice, makes no AXI transfer and ends with code 13.
 
 Each stream ends with one completion entry: the tag, a 4-bit code and the
-number of output bytes written. An entry is posted only after the last
-write response of its stream. Completion entries follow the order in which
-streams end, which is free between slices. Streams that finish in the
-same cycle post in order of slice index, and a descriptor that fails the
-alignment check posts ahead of them.
+number of output bytes written. An entry is posted once the slice has
+ended its stream, every write of the stream has its response and every
+read has returned. Entries follow the order in which streams reach that
+point, which is free between slices. Streams that reach it in the same
+cycle, or while the completion queue is full, post in order of slice
+index, after a descriptor that fails the alignment check.
 
 ==== ===================================================================
 code meaning
@@ -251,7 +256,8 @@ entry and every output comes from a register.
 port               dir   width description
 ================== ===== ===== =============================================================
 ``clk``            in    1     core clock
-``rst_n``          in    1     synchronous reset from the top, active low
+``rst_n``          in    1     synchronous reset from the top, active low, at least
+                               two cycles long
 ``in_valid``       in    1     a compressed word is offered
 ``in_ready``       out   1     low during reset, else high while the FIFO has room
 ``in_data``        in    128   the word
@@ -263,9 +269,10 @@ port               dir   width description
 ``line_bytes``     out   6     valid bytes of the line, 0 to 32
 ``line_last``      out   1     the last line of the stream
 ``cmd_start``      in    1     one cycle: start a stream
-``cmd_in_words``   in    28    input length in words
-``cmd_out_limit``  in    32    output limit in bytes
-``cmd_abort``      in    1     one cycle: end the running stream
+``cmd_in_words``   in    28    input length in words, taken with ``cmd_start``
+``cmd_out_limit``  in    32    output limit in bytes, taken with ``cmd_start``
+``cmd_abort``      in    1     one cycle: end the running stream, taken from the
+                               second cycle after ``cmd_start``
 ``sts_done``       out   1     one cycle: the stream has ended
 ``sts_code``       out   4     end code, valid with ``sts_done``
 ``sts_bytes``      out   32    decoded bytes, valid with ``sts_done``
@@ -280,7 +287,9 @@ port               dir   width description
 ``line_count`` at the port must show a pop no later than three cycles
 after the pop is at the port.
 
-The top issues input words only against credits (16 per slice), so
-``in_ready`` is high whenever a word arrives outside reset. The top pops a
-line only while ``line_count`` shows one that it has not popped. Pops may
-come back to back.
+The top issues input words only against credits (16 per slice), and
+reuses a credit from the cycle after its ``in_credit`` pulse, so
+``in_ready`` is high whenever a word arrives outside reset. A stream's
+words may arrive from the cycle of its ``cmd_start`` on, and a word sent
+earlier is dropped. The top pops a line only while ``line_count`` shows
+one that it has not popped. Pops may come back to back.

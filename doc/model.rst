@@ -55,8 +55,10 @@ below. The RTL must take the same one.
 - An output length of 0 in the stream header ends the stream with code 1.
 - Errors are taken in decode order: stream header, tables, the initial
   requests, then per step the block header, the symbols and the token
-  parse (structure, offsets, then the literal sum), and the requests. The
-  end checks follow in the order 6, 8, 10.
+  parse (structure and offset of each sequence in sequence order, then
+  the literal sum), and the requests. A fault of the back end, such as
+  code 10 for a last block short of the output length, comes before the
+  end checks 6 and 8.
 
 Case files
 ----------

@@ -101,7 +101,10 @@ out of the scan chains.
 
 Clock gates are ASAP7 ICGs behind a wrapper whose test enable is
 ``scan_en``. The wrapper ORs its domain's reset into the enable, so gated
-registers see an edge during reset.
+registers see an edge during reset. The gates of the descriptor and
+completion queues' entries take no reset term, so an entry changes only
+when it is written. Its reader may still pop it in the cycles before it
+sees the writer's reset.
 
 Stream format
 -------------
@@ -396,7 +399,8 @@ The first fault detected, of the front end or the back end, gives the
 code. A fault of the front end sends ``stop`` to the back end, and a fault
 that the back end reports also ends decoding, so the end checks are not
 made after it. ``cmd_abort`` ends a running stream with code 11 and is
-ignored while no stream runs. ``sts_done`` is asserted when the back end
+ignored while no stream runs. An abort after the back end has ended
+normally still gives code 11, with the lines of a normal end. ``sts_done`` is asserted when the back end
 has ended and, after a normal end, the end checks are made. ``sts_bytes``
 is the back end's count of output bytes.
 
@@ -554,7 +558,7 @@ AXI write master  AWID = slice index. Two-beat bursts of four lines are
                   pulled from one slice through a two-beat W skid, and no
                   write passes the descriptor's output limit.
 completion queue  8-entry asynchronous FIFO, ``clk`` to ``pclk``. An entry is
-                  posted only after its stream's last write response.
+                  posted once its stream has ended and drained.
 TAP               IEEE 1149.1 controller with IDCODE, BYPASS, MBIST control
                   and MBIST status
 ================= ============================================================
@@ -576,9 +580,10 @@ Dispatch
 The dispatcher takes one descriptor at a time from the queue and gives
 it to the first idle slice after the one last started. The alignment of
 the source, the destination and the input length is checked when the
-descriptor is pushed. A misaligned descriptor takes no slice and posts
-its entry (code 13, 0 bytes) ahead of any finished stream. Finished
-streams post in order of slice index. While an MBIST request is being
+descriptor is pushed. A misaligned descriptor takes no slice, and its
+entry has code 13 and 0 bytes. When entries post and in which order is
+given in the Tanager-DCMP interface, section Descriptor and completion.
+While an MBIST request is being
 judged or runs, the dispatcher takes nothing from the queue, so the
 queue can hold eight descriptors then.
 

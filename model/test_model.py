@@ -147,6 +147,13 @@ class Errors(unittest.TestCase):
                     self.assertEqual(result.output, b"")
                 self.assertEqual(case.output[:len(result.output)], result.output)
 
+    def test_back_end_fault_first(self):
+        base = self.base
+        for case in (cases.final_state(base, 2), cases.input_long(base, 2, self.rng)):
+            with self.subTest(case=case.name):
+                short = cases.length_field(case, 2)
+                self.expect(short, 10)
+
     def test_final_state_keeps_output(self):
         case = cases.final_state(self.base, 2)
         self.assertEqual(decode(case.stream, 2).output, self.base.output)

@@ -397,7 +397,9 @@ class Decoder:
                     self.request(lane)
             step += 1
 
-        # end checks
+        # a fault of the back end, then the end checks
+        if len(self.back.output) != size:
+            self.fail(10, "decoded %d bytes, header %d" % (len(self.back.output), size))
         for lane in range(lanes):
             for state in range(4):
                 if self.states[lane][state] != STATE_LOW:
@@ -407,8 +409,6 @@ class Decoder:
         if not self.back.complete():
             if not self.lenient:
                 raise AssertionError("last block left sequences open")
-        if len(self.back.output) != size:
-            self.fail(10, "decoded %d bytes, header %d" % (len(self.back.output), size))
 
     def result(self, code, reason):
         output = bytes(self.back.output) if self.back else b""
