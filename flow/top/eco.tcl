@@ -47,6 +47,8 @@ if {[extracted_timing eco_start]} {
     check_placement -verbose
     global_route -end_incremental
     detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $::env(STAGE_DIR)/eco_drc.rpt -verbose 1
+    set left [clear_slice_edge_markers $::env(STAGE_DIR)/eco_drc.rpt eco]
+    puts "eco: $left router markers inside the slices' outlines at the end"
     extracted_timing eco_end
 }
 report_checks -path_delay max -group_path_count 5 -format end -digits 1
