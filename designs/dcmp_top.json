@@ -86,10 +86,11 @@
       "+test=latency",
       "+test=rst_core",
       "+test=rst_apb",
-      "+test=jtag",
+      "+test=jtag +verilator+rand+reset+2",
       "+test=mbist",
       "+test=mbist_fault +sram_fault=96",
-      "+test=dispatch"
+      "+test=dispatch",
+      "+test=queue_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -9,7 +9,7 @@ module dcmp_tb;
   localparam int EPOCHS = 16;
   localparam int WORDS = 65536;
   localparam int MAX_STREAMS = 64;
-  localparam int MAX_JOBS = 128;
+  localparam int MAX_JOBS = 1024;
   localparam int ERROR_LIMIT = 40;
 
   // a descriptor queued at presetn may still reach a slice this soon after
@@ -38,6 +38,14 @@ module dcmp_tb;
   localparam real TCK_HALF = 10.0;
 
   localparam int CODE_MISALIGNED = 13;
+  localparam int CODE_INPUT_SHORT = 7;
+
+  // a descriptor that is staged and never pushed
+  localparam logic [39:0] UNPUSHED_SOURCE = 40'hFE_0000_0000;
+  localparam logic [39:0] UNPUSHED_DESTINATION = 40'hFE_4000_0000;
+  localparam logic [31:0] UNPUSHED_LENGTH = 32'h4000;
+  localparam logic [31:0] UNPUSHED_LIMIT = 32'h1_0000;
+  localparam logic [15:0] UNPUSHED_TAG = 16'hBEEF;
 
   // clocks and resets
   real period_ns = 1.176;
@@ -472,6 +480,7 @@ module dcmp_tb;
   real          w_times [$];
   int           b_jobs [8][$];
   longint       first_read_cycle = -1;
+  bit           unpushed_reported = 0;
   longint       last_response_cycle = -1;
   bit           irq_quiet = 0;
 
@@ -481,12 +490,20 @@ module dcmp_tb;
     if (first_read_cycle < 0) begin
       first_read_cycle = cycle;
     end
+    if (address >= UNPUSHED_SOURCE && address < UNPUSHED_SOURCE + 40'(UNPUSHED_LENGTH)) begin
+      if (!unpushed_reported)
+        fail($sformatf("read at %h for a descriptor that was staged and never pushed", address));
+      unpushed_reported = 1;
+      return;
+    end
     job = job_at_source(address);
     if (job < 0) begin
       fail($sformatf("read at %h outside every stream", address));
       return;
     end
     check_job_traffic(job, "read", id);
+    if (stream_in_length[job_stream[job]] == 0)
+      fail($sformatf("read at %h for job %0d, whose input length is 0", address, job));
     limit = longint'(job_source[job]) + round_up(stream_in_length[job_stream[job]], 32);
     if (longint'(address) + 32 * (longint'(length) + 1) > limit)
       fail($sformatf("read burst %h+%0d beats passes the input length of job %0d", address, length + 1, job));
@@ -496,7 +513,11 @@ module dcmp_tb;
   task automatic observe_write_address(input logic [2:0] id, input logic [39:0] address, input logic [7:0] length);
     int job;
     job = job_at_destination(address);
-    if (job < 0) begin
+    if (address >= UNPUSHED_DESTINATION && address < UNPUSHED_DESTINATION + 40'(UNPUSHED_LIMIT)) begin
+      if (!unpushed_reported)
+        fail($sformatf("write at %h for a descriptor that was staged and never pushed", address));
+      unpushed_reported = 1;
+    end else if (job < 0) begin
       fail($sformatf("write at %h outside every stream", address));
     end else begin
       check_job_traffic(job, "write", id);
@@ -772,6 +793,10 @@ module dcmp_tb;
   task automatic check_completion(input logic [15:0] tag, input logic [3:0] code, input logic [31:0] bytes);
     int job;
     int stream;
+    if (tag == UNPUSHED_TAG) begin
+      fail($sformatf("completion with tag %h of a descriptor that was staged and never pushed", tag));
+      return;
+    end
     job = -1;
     for (int other = 0; other < jobs; other++) begin
       if (job_pushed[other] && job_tag[other] == tag) job = other;
@@ -909,6 +934,12 @@ module dcmp_tb;
 
     // resets fall after time zero, so that flops with an asynchronous reset see an edge
     #1;
+    fork
+      begin
+        @(posedge clk);
+        tied_watch = 1;
+      end
+    join_none
     rst_n = 1'b0;
     presetn = 1'b0;
     trst_n = 1'b0;
@@ -1223,7 +1254,7 @@ module dcmp_tb;
     int good [$];
     int next_good;
     int job;
-    watchdog_cycles = 60000;
+    watchdog_cycles = 100000;
     load_cases("errors");
     power_up(1);
     for (int stream = 0; stream < streams; stream++) begin
@@ -1304,6 +1335,9 @@ module dcmp_tb;
       end
     end
     check_idle();
+
+    note("an input length of 0 after an early end");
+    zero_length_after_early_end();
   endtask
 
   task automatic test_rst_core();
@@ -1479,7 +1513,9 @@ module dcmp_tb;
     load_cases("smoke");
 
     note("power-up with trst_n low and tck static, then traffic");
+    watch_tdo_at_power_up();
     power_up(0);
+    check_tdo_low("at power-up, trst_n low and tck static");
     batch.delete();
     for (int stream = 0; stream < 4 && stream < streams; stream++) begin
       new_job(stream, job);
@@ -1537,6 +1573,7 @@ module dcmp_tb;
     check_idcode("after trst_n in Shift-DR");
     run_batch();
     check_idle();
+    trst_in_shift_dr();
   endtask
 
   task automatic test_mbist();
@@ -1546,7 +1583,7 @@ module dcmp_tb;
     int job;
     int polls;
     longint withdraw_cycle;
-    watchdog_cycles = 60000;
+    watchdog_cycles = 100000;
     load_cases("smoke");
     power_up(1);
 
@@ -1641,6 +1678,9 @@ module dcmp_tb;
     mbist_status(result);
     if (result !== 11'd0) fail($sformatf("MBIST_STAT %b after trst_n", result));
     check_idle();
+
+    note("a request still set after rst_n alone");
+    mbist_after_core_reset();
   endtask
 
   // The SRAM model sticks one cell in each slice that +sram_fault names, so
@@ -1774,6 +1814,504 @@ module dcmp_tb;
     check_idle();
   endtask
 
+  // A stream with an input length of 0 ends with code 7 at once and makes
+  // no AXI transfer. Its windows lie past the loaded image, so any read of
+  // it also meets an unmapped address.
+  task automatic add_empty_stream(output int stream);
+    if (streams >= MAX_STREAMS) begin
+      fail("bench: too many streams");
+      $finish;
+    end
+    stream = streams;
+    stream_source[stream] = 40'h0F0_0000 + 40'(stream) * 40'h1000;
+    stream_destination[stream] = 40'h0F0_0000 + 40'(stream) * 40'h1000;
+    stream_in_length[stream] = 32'd0;
+    stream_limit[stream] = 32'd1024;
+    stream_tag[stream] = 16'h0A00 + 16'(stream);
+    stream_code[stream] = 4'(CODE_INPUT_SHORT);
+    stream_bytes[stream] = 32'd0;
+    stream_read_error[stream] = 0;
+    stream_write_error[stream] = 0;
+    stream_error_word[stream] = '0;
+    stream_uses[stream] = 0;
+    streams++;
+  endtask
+
+  // streams of input length 0, each good for EPOCHS jobs
+  int empty_streams [$];
+
+  task automatic new_empty_job(output int job);
+    int stream;
+    stream = -1;
+    foreach (empty_streams[index]) begin
+      if (stream < 0 && stream_uses[empty_streams[index]] < EPOCHS) stream = empty_streams[index];
+    end
+    if (stream < 0) begin
+      add_empty_stream(stream);
+      empty_streams.push_back(stream);
+    end
+    new_job(stream, job);
+  endtask
+
+  // both resets together for five pclk cycles, as at power-up
+  task automatic reset_both();
+    assert_core_reset();
+    assert_apb_reset();
+    pclk_cycles(5);
+    presetn = 1'b1;
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    pclk_cycles(4);
+    wait_core_ready();
+  endtask
+
+  task automatic pulse_core_reset(input int low_cycles);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    assert_core_reset();
+    repeat (low_cycles) @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic wait_batch_within(input longint limit, input string what);
+    longint start;
+    start = cycle;
+    while (!batch_done() && cycle - start < limit) service();
+    if (!batch_done()) begin
+      foreach (batch[index]) begin
+        if (!job_completed[batch[index]])
+          fail($sformatf("%s: job %0d (stream %0d) not completed after %0d cycles, slice %0d",
+                         what, batch[index], job_stream[batch[index]], limit, job_slice[batch[index]]));
+      end
+    end
+  endtask
+
+  function automatic bit [7:0] batch_slices();
+    bit [7:0] slices;
+    slices = '0;
+    foreach (batch[index]) if (job_slice[batch[index]] >= 0) slices[job_slice[batch[index]]] = 1'b1;
+    return slices;
+  endfunction
+
+  // Dispatch is held by an accepted MBIST request while eight descriptors
+  // are queued and a ninth is staged. The withdrawal acts at Update-DR,
+  // 110 ns after the DR scan starts lead ns past a pclk edge, and the
+  // dispatcher pops the eight in a burst some 20 to 40 ns later. presetn
+  // falls offset ns from the pclk edge that lies distance ns after
+  // Update-DR.
+  real presetn_fall_ns;
+  longint core_release_cycle;
+
+  task automatic queue_point_presetn(input real lead, input real distance, input real offset);
+    logic [31:0] status;
+    logic [63:0] unused;
+    real edge_ns;
+    int polls;
+    int job;
+    bit accepted;
+
+    mbist_allowed = 1;
+    mbist_request(1'b1);
+    polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+    end while (!status[16] && polls < 50);
+    if (!status[16]) fail("queue_reset: MBIST request refused on an idle engine");
+
+    for (int index = 0; index < 8; index++) begin
+      new_empty_job(job);
+      push_job(job, accepted);
+      if (!accepted) fail($sformatf("queue_reset: push %0d refused while dispatch is held", index));
+    end
+    apb_write(REG_SRC_LO, UNPUSHED_SOURCE[31:0]);
+    apb_write(REG_SRC_HI, {24'd0, UNPUSHED_SOURCE[39:32]});
+    apb_write(REG_DST_LO, UNPUSHED_DESTINATION[31:0]);
+    apb_write(REG_DST_HI, {24'd0, UNPUSHED_DESTINATION[39:32]});
+    apb_write(REG_IN_LEN, UNPUSHED_LENGTH);
+    apb_write(REG_OUT_LIMIT, UNPUSHED_LIMIT);
+    apb_write(REG_TAG, {16'd0, UNPUSHED_TAG});
+    staged_known = 0;
+    read_status(status);
+    if (status[3:0] != 4'd8) fail($sformatf("queue_reset: STATUS %h with eight descriptors held", status));
+
+    // withdraw, with presetn placed against a pclk edge of the dispatch burst
+    if (!tap_idle) fail("bench: the TAP is not in Run-Test/Idle before the withdrawal");
+    @(posedge pclk);
+    #(lead);
+    edge_ns = $realtime + 110.0 + distance;
+    presetn_fall_ns = 0.0;
+    fork
+      begin
+        #(110.0 + distance + offset);
+        assert_apb_reset();
+        presetn_fall_ns = $realtime;
+      end
+    join_none
+    tap_shift_dr(1, 64'd0, unused);
+    wait (presetn_fall_ns > 0.0);
+    note($sformatf("presetn %0.1f ns from the pclk edge %0.0f ns after Update-DR", presetn_fall_ns - edge_ns, distance));
+
+    // any stream that the queue started shows its first read by now
+    repeat (DISPATCH_WINDOW + 50) @(posedge clk);
+    reset_both();
+    mbist_allowed = 0;
+  endtask
+
+  // Three finished streams wait in the completion queue, the oldest with
+  // output, and rst_n falls offset ns after a POP's setup phase starts.
+  // Each POP must answer PSLVERR with nothing changed or return the oldest
+  // genuine entry.
+  task automatic queue_point_rst_n(input int stream, input real offset);
+    logic [31:0] status;
+    logic [31:0] entry;
+    logic [31:0] bytes;
+    logic [31:0] last_bytes;
+    bit error;
+    bit bytes_error;
+    bit accepted;
+    int order [3];
+    int next;
+    int polls;
+
+    new_job(stream, order[0]);
+    push_job(order[0], accepted);
+    if (!accepted) fail("queue_reset: push refused on an idle engine");
+    polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+    end while (status[7:4] == 4'd0 && polls < 400);
+    for (int index = 1; index < 3; index++) begin
+      new_empty_job(order[index]);
+      push_job(order[index], accepted);
+      if (!accepted) fail("queue_reset: push refused on an idle engine");
+    end
+    polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+    end while (status[7:4] != 4'd3 && polls < 50);
+    if (status[7:4] != 4'd3) fail($sformatf("queue_reset: STATUS %h, expected three completions", status));
+    apb_read(REG_POP_BYTES, last_bytes);
+
+    @(posedge pclk);
+    #1;
+    fork
+      begin
+        #(offset);
+        rst_n = 1'b0;
+      end
+    join_none
+    next = 0;
+    for (int pop = 0; pop < 2; pop++) begin
+      apb_access(1'b0, REG_POP, 32'd0, entry, error);
+      apb_access(1'b0, REG_POP_BYTES, 32'd0, bytes, bytes_error);
+      if (bytes_error) fail("queue_reset: PSLVERR on POP_BYTES");
+      if (error) begin
+        if (entry !== 32'd0) fail($sformatf("queue_reset: POP answered PSLVERR with %h", entry));
+        if (bytes !== last_bytes)
+          fail($sformatf("queue_reset: POP_BYTES %0d after a POP with PSLVERR, was %0d", bytes, last_bytes));
+      end else if (entry[31] !== 1'b1) begin
+        fail($sformatf("queue_reset: POP without PSLVERR returned %h", entry));
+      end else begin
+        // the APB master has checked the entry against its job by now
+        if (entry[15:0] !== job_tag[order[next]])
+          fail($sformatf("queue_reset: POP returned tag %h, the oldest entry has %h", entry[15:0], job_tag[order[next]]));
+        next++;
+        last_bytes = bytes;
+      end
+    end
+    wait (rst_n === 1'b0);
+    note($sformatf("rst_n %0.1f ns into the POP, %0d of 2 POPs returned an entry", offset, next));
+
+    assert_core_reset();
+    pclk_cycles(4);
+    rst_n = 1'b1;
+    pclk_cycles(4);
+    wait_core_ready();
+  endtask
+
+  task automatic test_queue_reset();
+    int job;
+    int case_streams;
+    int point;
+    int failed;
+    int errors_before;
+    watchdog_cycles = 250000;
+    load_cases("smoke");
+    case_streams = streams;
+    power_up(1);
+
+    note("descriptor queue: presetn alone against the dispatch burst");
+    point = 0;
+    failed = 0;
+    for (int periods = 2; periods <= 3; periods++) begin
+      for (int lead = 1; lead <= 9; lead += 2) begin
+        for (int step = -4; step <= 1; step++) begin
+          errors_before = errors;
+          unpushed_reported = 0;
+          queue_point_presetn(real'(lead), real'(10 * periods + 10 - lead), 0.1 * step);
+          if (errors > errors_before) failed++;
+          point++;
+        end
+      end
+    end
+    note($sformatf("%0d of %0d presetn points failed", failed, point));
+
+    note("completion queue: rst_n alone during a POP");
+    enable_irq();
+    point = 0;
+    failed = 0;
+    for (int step = 0; step <= 41; step++) begin
+      errors_before = errors;
+      queue_point_rst_n(point % case_streams, 0.5 * step);
+      if (errors > errors_before) failed++;
+      point++;
+    end
+    note($sformatf("%0d of %0d rst_n points failed", failed, point));
+
+    note("both queues in use again");
+    batch.delete();
+    for (int stream = 0; stream < case_streams; stream++) begin
+      new_job(stream, job);
+      batch.push_back(job);
+    end
+    run_batch();
+    check_idle();
+  endtask
+
+  // Every slice ends a stream with input unread, then gets a descriptor
+  // with an input length of 0, then a good stream.
+  task automatic zero_length_after_early_end();
+    int early;
+    int good [$];
+    int job;
+    int case_streams;
+    case_streams = streams;
+    early = -1;
+    for (int stream = 0; stream < case_streams; stream++) begin
+      if (stream_code[stream] == 4'd0) good.push_back(stream);
+      if (stream_code[stream] == 4'd1 && !stream_read_error[stream]
+          && (early < 0 || stream_in_length[stream] > stream_in_length[early]))
+        early = stream;
+    end
+    if (early < 0 || stream_in_length[early] < 32'd512 || good.size() < 8) begin
+      fail("zero_length: the errors case set needs a bad header with a long input and eight good streams");
+      return;
+    end
+
+    note($sformatf("stream %0d (code 1, %0d input bytes) on every slice", early, stream_in_length[early]));
+    batch.delete();
+    for (int index = 0; index < 8; index++) begin
+      new_job(early, job);
+      batch.push_back(job);
+    end
+    run_batch();
+    if (batch_slices() != 8'hFF) fail($sformatf("zero_length: eight early ends ran on slices %b", batch_slices()));
+
+    note("an input length of 0 on every slice");
+    batch.delete();
+    for (int index = 0; index < 8; index++) begin
+      new_empty_job(job);
+      batch.push_back(job);
+    end
+    push_batch();
+    wait_batch_within(4000, "zero_length: input length 0");
+    foreach (batch[index]) begin
+      if (job_first_read[batch[index]] >= 0)
+        fail($sformatf("zero_length: job %0d with an input length of 0 read at cycle %0d", batch[index],
+                       job_first_read[batch[index]]));
+    end
+
+    note("eight good streams, one on every slice");
+    batch.delete();
+    for (int index = 0; index < 8; index++) begin
+      new_job(good[index], job);
+      batch.push_back(job);
+    end
+    push_batch();
+    wait_batch_within(12000, "zero_length: good streams after input length 0");
+    if (batch_slices() != 8'hFF) fail($sformatf("zero_length: eight good streams ran on slices %b", batch_slices()));
+    check_idle();
+  endtask
+
+  // A request still set when rst_n alone ends is judged again, so March C-
+  // runs once more from the release.
+  task automatic expect_new_march(input longint from_cycle, input string when);
+    localparam longint MARCH_CYCLES = 2560;
+    logic [10:0] result;
+    int polls;
+    polls = 0;
+    do begin
+      mbist_status(result);
+      polls++;
+    end while (result[0] !== 1'b1 && result[2] !== 1'b1 && polls < 30);
+    if (result[2] === 1'b1) begin
+      fail($sformatf("MBIST_STAT %b %s: the request was refused, expected a new March C-", result, when));
+    end else if (result[0] !== 1'b1) begin
+      fail($sformatf("MBIST_STAT %b %s: no March C- done after %0d cycles", result, when, cycle - from_cycle));
+    end else begin
+      note($sformatf("March C- done %0d cycles %s", cycle - from_cycle, when));
+      if (cycle - from_cycle < MARCH_CYCLES)
+        fail($sformatf("MBIST done %0d cycles %s, March C- takes %0d", cycle - from_cycle, when, MARCH_CYCLES));
+      if (result !== 11'b001) fail($sformatf("MBIST_STAT %b %s, expected done without fails", result, when));
+    end
+  endtask
+
+  task automatic wait_mbist_active(input string when);
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+    end while (!status[16] && polls < 50);
+    if (!status[16]) fail($sformatf("MBIST not active %s", when));
+  endtask
+
+  task automatic mbist_after_core_reset();
+    logic [10:0] result;
+    logic [63:0] unused;
+    logic [31:0] status;
+    longint requested;
+    longint released;
+    int polls;
+    int job;
+    mbist_allowed = 1;
+
+    note("rst_n alone for 2 cycles after March C- is done");
+    requested = cycle;
+    mbist_request(1'b1);
+    wait_mbist_active("after a request on an idle engine");
+    expect_new_march(requested, "after the request");
+    pulse_core_reset(2);
+    released = cycle;
+    expect_new_march(released, "after 2 cycles of rst_n alone");
+
+    note("rst_n alone for 40 cycles while March C- runs");
+    mbist_request(1'b0);
+    mbist_status(result);
+    if (result !== 11'd0) fail($sformatf("MBIST_STAT %b after the withdrawal", result));
+    mbist_request(1'b1);
+    wait_mbist_active("after a second request");
+    pulse_core_reset(40);
+    released = cycle;
+    expect_new_march(released, "after 40 cycles of rst_n alone during March C-");
+
+    // Update-DR acts 110 ns after the scan starts from Run-Test/Idle
+    note("Update-DR of the request while rst_n is low");
+    mbist_request(1'b0);
+    mbist_status(result);
+    if (result !== 11'd0) fail($sformatf("MBIST_STAT %b after the withdrawal", result));
+    tap_shift_ir(IR_MBIST_CTRL);
+    core_release_cycle = -1;
+    fork
+      begin
+        #95.0;
+        assert_core_reset();
+        #30.0;
+        rst_n = 1'b1;
+        core_release_cycle = cycle;
+      end
+    join_none
+    tap_shift_dr(1, 64'd1, unused);
+    wait (core_release_cycle >= 0);
+    expect_new_march(core_release_cycle, "with its Update-DR during rst_n");
+
+    note("withdrawn, then traffic");
+    mbist_request(1'b0);
+    mbist_status(result);
+    if (result !== 11'd0) fail($sformatf("MBIST_STAT %b after the withdrawal", result));
+    polls = 0;
+    do begin
+      apb_read(REG_STATUS, status);
+      polls++;
+    end while (status[16] && polls < 20);
+    mbist_allowed = 0;
+    wait_core_ready();
+    batch.delete();
+    for (int stream = 0; stream < streams; stream++) begin
+      new_job(stream, job);
+      batch.push_back(job);
+    end
+    run_batch();
+    check_idle();
+  endtask
+
+  task automatic check_tdo_low(input string when);
+    if (tdo !== 1'b0) fail($sformatf("tdo %b %s, expected 0", tdo, when));
+  endtask
+
+  task automatic watch_tdo_at_power_up();
+    fork
+      begin
+        wait (trst_n === 1'b0);
+        #0.5;
+        check_tdo_low("0.5 ns after trst_n falls at power-up");
+      end
+    join_none
+  endtask
+
+  // tck stops low in Shift-DR of IDCODE with its bit 0 on tdo
+  task automatic trst_in_shift_dr();
+    logic [63:0] unused;
+    note("trst_n with tck stopped low in Shift-DR of IDCODE");
+    tms = 1'b1;
+    tap_reset_pulse();
+    tap_idle = 0;
+    #(TCK_HALF / 5);
+    tap_shift(TAP_STEPS, 4, 64'b0010, 64'd0, unused);
+    #(TCK_HALF / 2);
+    if (tdo !== 1'b1) fail($sformatf("tdo %b in Shift-DR of IDCODE, expected its bit 0", tdo));
+    trst_n = 1'b0;
+    #0.5;
+    check_tdo_low("0.5 ns after trst_n falls with tck stopped in Shift-DR");
+    #(3 * TCK_HALF);
+    check_tdo_low("while trst_n is low with tck stopped");
+    tms = 1'b1;
+    #(TCK_HALF / 2);
+    trst_n = 1'b1;
+    #(TCK_HALF / 5);
+    check_tdo_low("after trst_n rises, before any tck edge");
+
+    note("the first scan after trst_n");
+    check_idcode("after trst_n in Shift-DR");
+    check_tdo_low("in Run-Test/Idle");
+  endtask
+
+  // Outputs tied by the specification are judged in every run from the
+  // first clk edge of the power-up reset on. The jtag run starts from random
+  // register values, where a tied bit held in a register shows.
+  bit tied_watch = 0;
+  bit [3:0] tied_reported = '0;
+
+  task automatic check_tied(input string when);
+    if (axi_rd_arlen[7:2] !== 6'd0 && !tied_reported[0]) begin
+      fail($sformatf("axi_rd_arlen[7:2] is %b %s, tied to 0", axi_rd_arlen[7:2], when));
+      tied_reported[0] = 1'b1;
+    end
+    if (axi_wr_awlen[7:1] !== 7'd0 && !tied_reported[1]) begin
+      fail($sformatf("axi_wr_awlen[7:1] is %b %s, tied to 0", axi_wr_awlen[7:1], when));
+      tied_reported[1] = 1'b1;
+    end
+    if (axi_rd_araddr[4:0] !== 5'd0 && !tied_reported[2]) begin
+      fail($sformatf("axi_rd_araddr[4:0] is %b %s, tied to 0", axi_rd_araddr[4:0], when));
+      tied_reported[2] = 1'b1;
+    end
+    if (axi_wr_awaddr[6:0] !== 7'd0 && !tied_reported[3]) begin
+      fail($sformatf("axi_wr_awaddr[6:0] is %b %s, tied to 0", axi_wr_awaddr[6:0], when));
+      tied_reported[3] = 1'b1;
+    end
+  endtask
+
+  always @(posedge clk) begin
+    if (tied_watch) check_tied($sformatf("at cycle %0d", cycle));
+  end
+
+
   // end of run
   task automatic finish_run();
     for (int job = 0; job < jobs; job++) begin
@@ -1814,6 +2352,7 @@ module dcmp_tb;
       "mbist": test_mbist();
       "mbist_fault": test_mbist_fault();
       "dispatch": test_dispatch();
+      "queue_reset": test_queue_reset();
       default: fail({"unknown test ", test});
     endcase
     finish_run();

@@ -10,7 +10,7 @@ period_ns=${PERIOD_NS:-1.176}
 if [ $# -gt 0 ]; then
   runs=("$@")
 else
-  runs=(mix virus errors short latency rst_core rst_apb jtag mbist mbist_fault dispatch)
+  runs=(mix virus errors short latency rst_core rst_apb jtag mbist mbist_fault dispatch queue_reset)
 fi
 
 mkdir -p "$build"
@@ -31,6 +31,8 @@ for run in "${runs[@]}"; do
   # stuck SRAM cells in slices 1, 2, 4 and 7
   extra=()
   [ "$run" = mbist_fault ] && extra=(+sram_fault=96)
+  # registers start from random values, where zeros would hide an output that is not tied
+  [ "$run" = jtag ] && extra=(+verilator+rand+reset+2)
   timeout 600 "$build/obj/Vdcmp_tb" "+test=$run" "${extra[@]}" "+period_ns=$period_ns" > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
@@ -45,7 +47,7 @@ for run in "${runs[@]}"; do
     failed=$((failed + 1))
   fi
   figure=$(grep '^FIGURE' "$log" | tr '\n' ' ')
-  printf '%-11s %-4s %6.1f s  %s\n' "$run" "$verdict" "$seconds" "$figure"
+  printf '%-17s %-4s %6.1f s  %s\n' "$run" "$verdict" "$seconds" "$figure"
 done
 total=$(echo "$(date +%s.%N) - $total_start" | bc)
 printf 'all runs %.1f s\n' "$total"
