@@ -2,6 +2,7 @@ set stage_input place
 source flow/common/open_stage.tcl
 source flow/common/clock_sinks.tcl
 source flow/common/timing_summary.tcl
+source flow/top/port_hold.tcl
 source flow/top/slice_clock.tcl
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -194,6 +195,7 @@ detailed_placement
 set clock_tree_built 1
 estimate_parasitics -placement
 read_sdc $::env(SDC_FILE)
+hold_outputs_for_flat_timing
 report_sink_skew clk
 
 # repair at both corners

@@ -2,6 +2,7 @@ set clock_tree_built 1
 set stage_input route
 source flow/common/open_stage.tcl
 source flow/common/timing_summary.tcl
+source flow/top/port_hold.tcl
 source flow/top/slice_keepouts.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set keepouts [keep_off_slices]
@@ -19,6 +20,7 @@ proc extracted_timing {label} {
         extract_for_timing $label
     }
     read_sdc $::env(SDC_FILE)
+    hold_outputs_for_flat_timing
     report_corner_slacks $label
     report_check_types -max_slew -max_capacitance -max_fanout -violators
     # Hold below the flow's margin counts as a miss too: detailed routing

@@ -2,6 +2,7 @@ set clock_tree_built 1
 set stage_input cts
 source flow/common/open_stage.tcl
 source flow/common/timing_summary.tcl
+source flow/top/port_hold.tcl
 source flow/top/slice_keepouts.tcl
 set_wire_rc -clock -layer M5
 
@@ -15,6 +16,7 @@ global_route -congestion_iterations 100 -congestion_report_file $::env(STAGE_DIR
 # repair on the global routes, both corners
 estimate_parasitics -global_routing
 read_sdc $::env(SDC_FILE)
+hold_outputs_for_flat_timing
 report_corner_slacks global_route
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)

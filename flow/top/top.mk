@@ -25,7 +25,7 @@ TOP_LIBS = $(SLOW_LIBS) $(TOP_SLICE_LIB)
 TOP_FAST_LIBS = $(FAST_LIBS) $(TOP_SLICE_FAST_LIB)
 TOP_LEFS = $(TECH_LEF) $(CELL_LEFS) $(TOP_SLICE_LEF)
 TOP_COMMON = $(wildcard flow/common/*.tcl) $(TOP_FUNC_SDC) $(TOP_SCAN_SDC) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB)
-TOP_CORNER_COMMON = $(TOP_COMMON) $(TOP_SLICE_FAST_LIB)
+TOP_CORNER_COMMON = $(TOP_COMMON) $(TOP_SLICE_FAST_LIB) flow/top/port_hold.tcl
 
 IN_top_synth = $(TOP_RTL_F) $(TOP_RTL) tools/synth.tcl $(TOP_FUNC_SDC) $(TOP_SCAN_SDC) $(TOP_SLICE_LIB)
 IN_top_floorplan = $(TOP)/synth.v flow/top/floorplan.tcl $(TOP_COMMON)
@@ -50,7 +50,7 @@ IN_top_flat_ir = $(TOP)/final.def $(TOP)/bumps.toml flow/top/flat_ir.tcl flow/to
 $(TOP)/stamp/%: FORCE $$(IN_top_$$*)
 	@mkdir -p $(@D)
 	@{ sha256sum $(IN_top_$*); echo '$(TOP_LIBS) $(TOP_LEFS) $(DONT_USE) $(THREADS)'; \
-	  echo '$(TOP_FAST_LIBS) $(CTS_ARGS) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_MAX_SKEW) $(TOP_IR_SCALE)'; } | sha256sum > $@.new
+	  echo '$(TOP_FAST_LIBS) $(CTS_ARGS) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_MAX_SKEW) $(TOP_IR_SCALE) $(TOP_FLAT_OUTPUT_HOLD)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 TOP_PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) LIB_FILES="$(TOP_LIBS)" LEF_FILES="$(TOP_LEFS)" \
@@ -67,8 +67,12 @@ endef
 TOP_SETUP_MARGIN := 10
 TOP_HOLD_MARGIN := 15
 TOP_MAX_SKEW := 100
+# AXI output hold for flat timing, whose mean clock arrival lay 21 ps after
+# the top's own at FF in run 17 (flow/top/port_hold.tcl)
+TOP_FLAT_OUTPUT_HOLD := 25
 TOP_CORNER_ENV = $(TOP_PNR_ENV) FAST_LIB_FILES="$(TOP_FAST_LIBS)" CTS_ARGS="$(CTS_ARGS)" \
   SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) MAX_SKEW=$(TOP_MAX_SKEW) \
+  FLAT_OUTPUT_HOLD=$(TOP_FLAT_OUTPUT_HOLD) \
   SLICE_SLOW_LIB=$(TOP_SLICE_LIB) SLICE_FAST_LIB=$(TOP_SLICE_FAST_LIB)
 
 define top_corner_stage
