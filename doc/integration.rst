@@ -8,15 +8,15 @@ The SoC connects it through an AXI4 read master and an AXI4 write master
 on the core clock, an APB slave with a level interrupt, an IEEE 1149.1
 test access port and 38 scan chains. Every port and register is given in
 the Tanager-DCMP interface, and the design in the Tanager-DCMP
-specification. The figures below come from run 16, the build of release
-1.1 (commit bbdba1a), whose layout and sign-off runs the hand-off files
-are collected from (151 files).
+specification. The figures below come from run 17, the build of commit
+29d3c6a, whose layout and sign-off runs the hand-off files are collected
+from (151 files).
 
-.. image:: images/release_1_1/top_overview.png
+.. image:: images/run_17/top_overview.png
    :width: 600
    :alt: routed top without its power grid, eight slices around the spine, the buses crossing the inner slices
 
-The picture shows the routed top of run 16 without its M8 and M9 grid and
+The picture shows the routed top of run 17 without its M8 and M9 grid and
 fill (``make top-overview``). The spine's wiring runs north to south at the
 centre, and the outer slices' buses cross the inner slices at the heights
 of the reserved bands.
@@ -51,13 +51,14 @@ and carry no arc, as are ``axi_rd_arlen[7:2]``, ``axi_wr_awlen[7:1]``,
 ============ ==================== ========= ===================================
 model        library              supply    ``clk`` to ``axi_rd_arvalid`` rise
 ============ ==================== ========= ===================================
-slow (SS)    ``dcmp_top_slow``    0.63 V    653 ps
-typical (TT) ``dcmp_top_typical`` 0.70 V    457 ps
-fast (FF)    ``dcmp_top_fast``    0.77 V    346 ps
+slow (SS)    ``dcmp_top_slow``    0.63 V    725 ps
+typical (TT) ``dcmp_top_typical`` 0.70 V    502 ps
+fast (FF)    ``dcmp_top_fast``    0.77 V    375 ps
 ============ ==================== ========= ===================================
 
-The arcs hold the block's own clock insertion, a mean arrival of 529 ps at
-the registers at SS (run 16).
+The figures are the first rising arc of each model at an ideal clock edge
+and 10 fF (run 17). The arcs hold the block's own clock insertion, a mean
+arrival of 524 ps at the top's registers at SS (run 17).
 
 Clocks and resets
 -----------------
@@ -160,16 +161,16 @@ each level at the virus power itself, where the shares are 1.44% and
 0.48%.
 
 =================================== ============ ============ ========
-figure (run 16, TT, 0.70 V)         VDD          VSS          limit
+figure (run 17, TT, 0.70 V)         VDD          VSS          limit
 =================================== ============ ============ ========
 slice's own grid, virus power       0.15%        0.15%        0.48%
 top, slices as macros, virus power  1.36%        1.34%        1.44%
-flat, slice grids in place, 1.25 x  0.773%       0.840%       3.0%
+flat, slice grids in place, 1.25 x  0.784%       0.841%       3.0%
 =================================== ============ ============ ========
 
-Every SRAM counts 1.2 mW in every cycle. The virus power is 195.2 mW for
-the block (run 16), over the window in which all eight slices decode, and
-the flat analysis runs at 244.0 mW.
+Every SRAM counts 1.2 mW in every cycle. The virus power is 195.3 mW for
+the block (run 17), over the window in which all eight slices decode, and
+the flat analysis runs at 244.1 mW.
 
 Reserved tracks
 ---------------
@@ -311,7 +312,7 @@ files are those constraints as written out at each corner, with the
 reference pins resolved, so they need no helper. ASAP7 has one set of
 extraction rules, so the three SPEF files of a level are the same.
 
-The virus run's window is 2,019.4 to 15,731.6 ns (11,660 cycles, run 16),
+The virus run's window is 2,019.4 to 15,731.6 ns (11,660 cycles, run 17),
 in which every slice is past its table build and none has finished, and
 the activity and power of both levels cover exactly that window. The sign-off run
 keeps the activity as a toggle rate and duty for every pin of the routed
@@ -327,39 +328,43 @@ corner, the slice's slow and fast models where their arcs pass an SRAM,
 and the top's models, which hold the slices' models. The top's own
 sign-off times the slices by their models, which are abstracts, so its
 slacks are estimates too, and flat timing with every slice's wires checks
-them (run 16: setup +37.7 ps at SS, hold +36.4 ps at SS and +6.4 ps at
-FF, skew through the hierarchy 69.3 ps).
+them (run 17: setup +37.7 ps at SS, hold +37.8 ps at SS and +5.2 ps at
+FF, skew through the hierarchy 83.3 ps). Flat timing takes the mean clock
+arrival over every register, the slices' included, which at FF lies
+about 21 ps after the mean of the top's own registers that the top's
+sign-off uses, so the AXI outputs' hold is thinnest there.
 
 The SRAMs carry no power, and each counts 1.2 mW in every cycle. The
-power on the virus run (slice 23.0 mW, block 195.2 mW, run 16) and every
+power on the virus run (slice 23.0 mW, block 195.3 mW, run 17) and every
 IR figure above rest on that count and are estimates.
 
 Open items
 ----------
 
-From one ``make signoff`` of a clean checkout of release 1.1 (run 16,
-commit bbdba1a) both levels give SIGNOFF PASS, and at ``--release`` the
-slice gives SIGNOFF PASS and the top SIGNOFF PASS.
-``signoff/pending`` holds no row: the M4.W.3 item of release 1.0, the
-slice grid's via pads onto the SRAMs' M4 supply strips, is closed, since
-each pad now lies inside its strip at 72 nm high, a legal M4 shape
-whether or not the memory's metal is drawn under it. The chip's DRC of
-the slice GDS against SRAM abstracts sees the same pads.
+From one ``make signoff`` of one build of commit 29d3c6a (run 17) both
+levels give SIGNOFF PASS. ``signoff run --release`` was not run on this
+build (release 1.1, run 16, passed it). ``signoff/pending`` holds no row.
+Each slice grid's via pads onto the SRAMs' M4 supply strips lie inside
+their strips at 72 nm high, a legal M4 shape whether or not the memory's
+metal is drawn under it, so the chip's DRC of the slice GDS against SRAM
+abstracts sees legal pads.
 
 What stays open or weak:
 
-- Hot spots of IR drop: on run 16's flat map (1.25 times the virus power)
-  two 10 um squares on VDD stand at twice the median of their rail and
+- Hot spots of IR drop: on run 17's flat map (1.25 times the virus power)
+  three 10 um squares on VDD stand at twice the median of their rail and
   level, where the spine's south end meets ``u_slice1``'s east edge,
   midway between two VDD bumps of the south row: the slice's output
-  buffers under the south band (5.41 mV, 2.00 times) and the top's clock
-  and write-master cells (5.27 mV, 2.08 times). The worst drop on the die
-  is 5.88 mV (VSS, 0.840% against 3%), and the sign-off IR limits of both
-  levels are met, but the specification's hot-spot target is not.
-- ``drc`` judges a draw of each die's 10 um windows; three draws covered
-  118 of the slice's 260 and 927 of the top's 2,460,
-  with no marker. The rest has not been through the deck.
-- FF hold margins are thin: +12.1 ps in the slice, +18.0 ps at the top,
-  +6.4 ps in the flat timing.
+  buffers under the south band (5.49 mV, 2.03 times) and the top's clock
+  and write-master cells (5.36 mV, 2.10 times, and 5.17 mV, 2.03 times).
+  The worst drop on the die is 5.88 mV (VSS, 0.841% against 3%), and the
+  sign-off IR limits of both levels are met, but the specification's
+  hot-spot target is not.
+- ``drc`` judges a draw of each die's 10 um windows: 52 of the slice's 260
+  and 492 of the top's 2,460 in run 17, with no marker. Release 1.1's
+  three draws covered 118 and 927 windows of that layout. The rest has
+  not been through the deck.
+- FF hold margins are thin: +12.1 ps in the slice, +15.0 ps at the top,
+  +5.2 ps in the flat timing.
 - SRAM timing and power rest on a typical-only model, so the slice's worst
   setup path (from an SRAM) and every power and IR figure are estimates.

@@ -916,7 +916,9 @@ top's 1.36% and 1.34%, and the flat analysis 0.763% and 0.841% at 1.25
 times (243.7 mW). On release 1.1's build (run 16) the slice draws 22.97 mW
 and the engine 195.2 mW; the slice's check reads 0.146% and 0.152%, the
 top's 1.36% and 1.34%, and the flat analysis 0.773% and 0.840% at 1.25
-times (244.0 mW).
+times (244.0 mW). On run 17's build, with the top laid out again, the
+engine draws 195.3 mW, the top's check reads 1.36% and 1.34%, and the flat
+analysis 0.784% and 0.841% at 1.25 times (244.1 mW).
 
 Drop maps
 ~~~~~~~~~
@@ -1043,7 +1045,10 @@ spine's south end meets ``u_slice1``'s east edge, midway between the
 south row's VDD bumps: the slice's output buffers under the south band
 (2.00 times, 5.41 mV; 1.96 times in run 14) and the top's clock and
 write-master cells (2.08 times, 5.27 mV; 1.97 times in run 14). Run 16's
-record gives the squares nearest the bar in both runs, with maps.
+record gives the squares nearest the bar in both runs, with maps. The top
+laid out again in run 17 leaves three squares there: the slice's output
+buffers at 2.03 times (5.49 mV) and the top's clock and write-master
+cells at 2.10 and 2.03 times (5.36 and 5.17 mV).
 
 Testbench memory model
 ----------------------

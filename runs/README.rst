@@ -178,3 +178,17 @@ checker's markers. Area is the standard-cell area without fill.
      - 0
      - 0 (router, after the route stage's two keep-out rounds); 0 at sign-off
      - slice 6,919 um2, top 9,872 um2
+   * - 17 top RTL faults mended
+     - slice and top, 29d3c6a
+     - five top RTL mends with a bench test each; ECO stage clears markers
+       at the slices' pin strips; AXI output hold repaired against the flat
+       mean clock arrival (flat FF hold -3.3 ps before); make signoff of one
+       build (slice PASS, top PASS), flat checks (three hot spots at 2.03 to
+       2.10 times the median)
+     - +43.5 ps slice, +84.3 ps top (sign-off); +37.7 ps flat
+     - 0
+     - +12.3 / +12.1 ps slice, +46.2 / +15.0 ps top; +37.8 / +5.2 ps flat
+     - 0
+     - 0 (router, after the route stage's keep-out rounds and the ECO
+       stage's one round); 0 at sign-off
+     - slice 6,919 um2, top 9,863 um2
