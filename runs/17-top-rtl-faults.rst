@@ -208,6 +208,6 @@ What was not run
   build; ``drc`` judged 52 of the slice's 260 windows and 492 of the
   top's 2,460, with no marker.
 - The folded bench runs in the four-state simulator (see above).
-- The CI run (``.ci/run``) passed 10 of 10 steps on a clean clone of
-  2179e5d (873 s); the run on the final commit is noted in the commit
-  that follows it.
+
+The CI run (``.ci/run``) passed 10 of 10 steps on clean clones of
+2179e5d (873 s) and of the record's commit 58a4ef4 (890 s).
