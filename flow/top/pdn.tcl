@@ -76,7 +76,37 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.408 -spacing 0.096 -pitch 2.16 -offset 0.45
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.5
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0 -extend_to_boundary
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0 -extend_to_boundary
+# Below the first bump row the die's south edge is fed from the north
+# alone, and where the spine's south end meets u_slice1 it lies midway
+# between two VDD bumps of that row, under the top's clock leaf buffers and
+# AXI write master and the slice's output buffers beside them (the
+# specification's IR section, hot spots). There M8 carries the current
+# sideways from the bumps, so from the core's south edge to just past the
+# first bump row its straps are 1.8 um wide at a 6 um pitch: 0.3 of the
+# height for each rail, against 0.16 above. That stays under M8's maximum
+# width of 2 um and under the width from which a via needs two cuts, with
+# 1.2 um between straps where long wide edges need 1 um. The grid generator
+# keeps wide straps of two patterns 2 um apart, so the 10 um pattern above
+# starts with whichever of its straps (VDD at offset 2, VSS at 7) is first
+# clear by that much. M8 holds no signal wire, so neither placement nor
+# routing sees these straps.
+set core_bottom [ord::dbu_to_microns [[$block getCoreArea] yMin]]
+set first_row [tcl::mathfunc::min {*}[lmap site [bump_sites] { lindex $site 2 }]]
+set south_offset 2.0
+set south_sets [expr {int(ceil(($first_row - $core_bottom - $south_offset - 3.0) / 6.0)) + 1}]
+set south_end [expr {$core_bottom + $south_offset + 6.0 * ($south_sets - 1) + 3.0 + 0.9}]
+add_pdn_stripe -grid top -layer M8 -width 1.8 -spacing 1.2 -pitch 6.0 -offset $south_offset \
+    -number_of_straps $south_sets -extend_to_boundary
+set main_offset 2.0
+set main_start POWER
+while {$core_bottom + $main_offset - 0.8 < $south_end + 2.0} {
+    set main_offset [expr {$main_offset + 5.0}]
+    set main_start [expr {$main_start eq "POWER" ? "GROUND" : "POWER"}]
+}
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset $main_offset \
+    -starts_with $main_start -extend_to_boundary
+puts [format "pdn: %d M8 strap pairs at 6 um pitch up to %.2f um, the 10 um pattern from %.2f um with %s" \
+    $south_sets $south_end [expr {$core_bottom + $main_offset}] $main_start]
 
 # Under each bump column four M9 straps (VDD, VSS, VDD, VSS) at 4 um spacing fit inside the 16 um pad, so that
 # a bump of either net lands on two straps of its own.
