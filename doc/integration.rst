@@ -8,15 +8,15 @@ The SoC connects it through an AXI4 read master and an AXI4 write master
 on the core clock, an APB slave with a level interrupt, an IEEE 1149.1
 test access port and 38 scan chains. Every port and register is given in
 the Tanager-DCMP interface, and the design in the Tanager-DCMP
-specification. The figures below come from run 17, the build of commit
-29d3c6a, whose layout and sign-off runs the hand-off files are collected
+specification. The figures below come from run 18, the build of commit
+a311d8f, whose layout and sign-off runs the hand-off files are collected
 from (151 files).
 
-.. image:: images/run_17/top_overview.png
+.. image:: images/run_18/top_overview.png
    :width: 600
    :alt: routed top without its power grid, eight slices around the spine, the buses crossing the inner slices
 
-The picture shows the routed top of run 17 without its M8 and M9 grid and
+The picture shows the routed top of run 18 without its M8 and M9 grid and
 fill (``make top-overview``). The spine's wiring runs north to south at the
 centre, and the outer slices' buses cross the inner slices at the heights
 of the reserved bands.
@@ -51,14 +51,14 @@ and carry no arc, as are ``axi_rd_arlen[7:2]``, ``axi_wr_awlen[7:1]``,
 ============ ==================== ========= ===================================
 model        library              supply    ``clk`` to ``axi_rd_arvalid`` rise
 ============ ==================== ========= ===================================
-slow (SS)    ``dcmp_top_slow``    0.63 V    725 ps
-typical (TT) ``dcmp_top_typical`` 0.70 V    502 ps
-fast (FF)    ``dcmp_top_fast``    0.77 V    375 ps
+slow (SS)    ``dcmp_top_slow``    0.63 V    715 ps
+typical (TT) ``dcmp_top_typical`` 0.70 V    505 ps
+fast (FF)    ``dcmp_top_fast``    0.77 V    385 ps
 ============ ==================== ========= ===================================
 
 The figures are the first rising arc of each model at an ideal clock edge
-and 10 fF (run 17). The arcs hold the block's own clock insertion, a mean
-arrival of 524 ps at the top's registers at SS (run 17).
+and 10 fF (run 18). The arcs hold the block's own clock insertion, a mean
+arrival of 536 ps at the top's port registers at SS (run 18).
 
 Clocks and resets
 -----------------
@@ -147,7 +147,10 @@ origin. A bump is VDD where *i* + *j* is even and VSS where it is odd,
 48 bumps on each rail.
 
 Under each bump column run four M9 straps, 1.6 um wide at a pitch of 4 um,
-two of each rail. The sign-off feed points are the M9 strap points under
+two of each rail. The M8 straps are 1.6 um wide, VDD and VSS in turn
+every 5 um, except from the south edge to just past the first bump row
+(up to 30.98 um from the block's origin), where they are 1.8 um wide
+every 3 um. The sign-off feed points are the M9 strap points under
 each pad, eight a bump (two straps, four points 4 um apart on each), 384
 a rail. They are listed in ``bumps_VDD.csv`` and ``bumps_VSS.csv``, one
 point a line (x and y in um, size in um and supply voltage), in the form
@@ -161,16 +164,16 @@ each level at the virus power itself, where the shares are 1.44% and
 0.48%.
 
 =================================== ============ ============ ========
-figure (run 17, TT, 0.70 V)         VDD          VSS          limit
+figure (run 18, TT, 0.70 V)         VDD          VSS          limit
 =================================== ============ ============ ========
 slice's own grid, virus power       0.15%        0.15%        0.48%
-top, slices as macros, virus power  1.36%        1.34%        1.44%
-flat, slice grids in place, 1.25 x  0.784%       0.841%       3.0%
+top, slices as macros, virus power  1.33%        1.32%        1.44%
+flat, slice grids in place, 1.25 x  0.711%       0.833%       3.0%
 =================================== ============ ============ ========
 
-Every SRAM counts 1.2 mW in every cycle. The virus power is 195.3 mW for
-the block (run 17), over the window in which all eight slices decode, and
-the flat analysis runs at 244.1 mW.
+Every SRAM counts 1.2 mW in every cycle. The virus power is 195.2 mW for
+the block (run 18), over the window in which all eight slices decode, and
+the flat analysis runs at 244.0 mW.
 
 Reserved tracks
 ---------------
@@ -262,7 +265,7 @@ the four reset synchronizers have asynchronous resets and stay out of the
 chains. So does the TAP's ``tdo`` register, which is clocked on the falling
 edge of ``tck``. The top's flops are stitched by their place after a first
 global placement, and the chains of one clock differ by one flop at most:
-2,790 or 2,791 flops in chains 32 to 35, 1,430 in chain 36 and 40 in chain
+2,784 or 2,785 flops in chains 32 to 35, 1,430 in chain 36 and 40 in chain
 37. No chain ends on a synchronizer stage.
 
 Hand-off files
@@ -312,7 +315,7 @@ files are those constraints as written out at each corner, with the
 reference pins resolved, so they need no helper. ASAP7 has one set of
 extraction rules, so the three SPEF files of a level are the same.
 
-The virus run's window is 2,019.4 to 15,731.6 ns (11,660 cycles, run 17),
+The virus run's window is 2,019.4 to 15,731.6 ns (11,660 cycles, run 18),
 in which every slice is past its table build and none has finished, and
 the activity and power of both levels cover exactly that window. The sign-off run
 keeps the activity as a toggle rate and duty for every pin of the routed
@@ -328,43 +331,36 @@ corner, the slice's slow and fast models where their arcs pass an SRAM,
 and the top's models, which hold the slices' models. The top's own
 sign-off times the slices by their models, which are abstracts, so its
 slacks are estimates too, and flat timing with every slice's wires checks
-them (run 17: setup +37.7 ps at SS, hold +37.8 ps at SS and +5.2 ps at
-FF, skew through the hierarchy 83.3 ps). Flat timing takes the mean clock
+them (run 18: setup +37.7 ps at SS, hold +37.8 ps at SS and +12.4 ps at
+FF, skew through the hierarchy 73.4 ps). Flat timing takes the mean clock
 arrival over every register, the slices' included, which at FF lies
-about 21 ps after the mean of the top's own registers that the top's
-sign-off uses, so the AXI outputs' hold is thinnest there.
+after the mean of the top's own registers that the top's sign-off uses,
+so the top's hold repair allows 25 ps more at the AXI outputs.
 
 The SRAMs carry no power, and each counts 1.2 mW in every cycle. The
-power on the virus run (slice 23.0 mW, block 195.3 mW, run 17) and every
+power on the virus run (slice 23.0 mW, block 195.2 mW, run 18) and every
 IR figure above rest on that count and are estimates.
 
 Open items
 ----------
 
-From one ``make signoff`` of one build of commit 29d3c6a (run 17) both
-levels give SIGNOFF PASS. ``signoff run --release`` was not run on this
-build (release 1.1, run 16, passed it). ``signoff/pending`` holds no row.
-Each slice grid's via pads onto the SRAMs' M4 supply strips lie inside
-their strips at 72 nm high, a legal M4 shape whether or not the memory's
-metal is drawn under it, so the chip's DRC of the slice GDS against SRAM
-abstracts sees legal pads.
+From one ``make signoff`` of a clean checkout of commit a311d8f (run 18)
+both levels give SIGNOFF PASS. ``signoff run --release`` was not run on
+this build (release 1.1, run 16, passed it). ``signoff/pending`` holds no
+row. Each slice grid's via pads onto the SRAMs' M4 supply strips lie
+inside their strips at 72 nm high, a legal M4 shape whether or not the
+memory's metal is drawn under it, so the chip's DRC of the slice GDS
+against SRAM abstracts sees legal pads. No 10 um square of the flat drop
+map stands at twice the median of its rail and level (the highest at
+1.86 times on VDD and 1.93 times on VSS, both the slices').
 
 What stays open or weak:
 
-- Hot spots of IR drop: on run 17's flat map (1.25 times the virus power)
-  three 10 um squares on VDD stand at twice the median of their rail and
-  level, where the spine's south end meets ``u_slice1``'s east edge,
-  midway between two VDD bumps of the south row: the slice's output
-  buffers under the south band (5.49 mV, 2.03 times) and the top's clock
-  and write-master cells (5.36 mV, 2.10 times, and 5.17 mV, 2.03 times).
-  The worst drop on the die is 5.88 mV (VSS, 0.841% against 3%), and the
-  sign-off IR limits of both levels are met, but the specification's
-  hot-spot target is not.
-- ``drc`` judges a draw of each die's 10 um windows: 52 of the slice's 260
-  and 492 of the top's 2,460 in run 17, with no marker. Release 1.1's
-  three draws covered 118 and 927 windows of that layout. The rest has
-  not been through the deck.
-- FF hold margins are thin: +12.1 ps in the slice, +15.0 ps at the top,
-  +5.2 ps in the flat timing.
+- ``drc`` judges draws of each die's 10 um windows: four draws on run 18's
+  build (the default and ``--seed`` 1 to 3) covered 131 of the slice's 260
+  windows and 1,103 of the top's 2,460, with no marker beyond the kit's
+  stock rules. The rest has not been through the deck.
+- FF hold margins are thin: +12.1 ps in the slice, +14.3 ps at the top,
+  +12.4 ps in the flat timing.
 - SRAM timing and power rest on a typical-only model, so the slice's worst
   setup path (from an SRAM) and every power and IR figure are estimates.

@@ -845,8 +845,10 @@ slice   0.6%              0.48%              M1 and M2 rails, M5 straps
                                              the bands, supply pins on M6
 top     1.8%              1.44%              M7 straps on the slices' M6
                                              straps, M8 and M9 under the
-                                             bumps; in the spine, M1 and
-                                             M2 rails, 0.408 um M5
+                                             bumps (M8 denser from the
+                                             south edge to the first
+                                             bump row); in the spine, M1
+                                             and M2 rails, 0.408 um M5
                                              straps and M6 straps, which
                                              stop at the slices
 ======= ================= ================== ============================
@@ -910,15 +912,11 @@ On the virus window of run 09 the power rises to 22.86 mW a slice and
 194.2 mW for the engine (run 12). The slice's check then reads 0.23% on
 VDD and 0.22% on VSS, the top's 1.35% and 1.34%, both at the virus power,
 and the flat analysis 0.996% and 1.071% at 1.25 times (242.8 mW). On
-release 1.0's build (run 14) the slice draws 22.97 mW and the engine
-194.9 mW; the slice's check reads 0.144% on VDD and 0.152% on VSS, the
-top's 1.36% and 1.34%, and the flat analysis 0.763% and 0.841% at 1.25
-times (243.7 mW). On release 1.1's build (run 16) the slice draws 22.97 mW
-and the engine 195.2 mW; the slice's check reads 0.146% and 0.152%, the
-top's 1.36% and 1.34%, and the flat analysis 0.773% and 0.840% at 1.25
-times (244.0 mW). On run 17's build, with the top laid out again, the
-engine draws 195.3 mW, the top's check reads 1.36% and 1.34%, and the flat
-analysis 0.784% and 0.841% at 1.25 times (244.1 mW).
+the current build (run 18, commit a311d8f) the slice draws 22.97 mW
+and the engine 195.2 mW; the slice's check reads 0.146% on VDD and
+0.152% on VSS, the top's 1.33% and 1.32%, and the flat analysis 0.711%
+and 0.833% at 1.25 times (244.0 mW). Each run record gives its own
+build's figures.
 
 Drop maps
 ~~~~~~~~~
@@ -944,111 +942,59 @@ straps, vias or spread cells can reach.
 ``make top-flat-ir`` lists them in ``build/top/flat_ir_spots.tsv``, with
 the power of what lies under each, and outlines them on the map.
 
-On run 12's layout and virus window at 1.25 times the virus power, the
-median pin of the slices dropped 2.78 mV on VDD and 3.18 mV on VSS, and
-that of the top's cells 2.98 and 3.51 mV. The map held ten hot spots
-(``make top-flat-ir`` of run 12):
+Each place where squares came near the bar has its own measure in the
+flow scripts:
 
-====== ==== ====== ======== ============================================
-spot   rail level  drop     what lies under it
-====== ==== ====== ======== ============================================
-H1     VDD  slice  6.29 mV  line buffer and leaf clock buffers under the
-                            south band, east edge (``u_slice1``)
-H2     VDD  slice  6.18 mV  history SRAM bank 0 (``u_slice3``, at the
-                            die's east edge)
-H3     VDD  slice  6.14 mV  history SRAM bank 3 and the line buffer
-                            (``u_slice2``)
-H4     VDD  slice  5.96 mV  line buffer and leaf clock buffers
-                            (``u_slice3``)
-H5     VDD  slice  5.76 mV  history SRAM bank 1 (``u_slice3``)
-H6     VDD  top    6.97 mV  the spine's south end: AXI write master and
-                            clock buffers under the band's height
-H7     VSS  slice  6.90 mV  line buffer and leaf clock buffers
-                            (``u_slice2``)
-H8     VSS  slice  6.74 mV  history SRAM bank 0 (``u_slice0``, at the
-                            die's west edge)
-H9     VSS  slice  6.35 mV  line buffer and leaf clock buffers
-                            (``u_slice1``)
-H10    VSS  top    7.50 mV  the spine's south end, as H6
-====== ==== ====== ======== ============================================
+- Under a reserved band the slice's cells and SRAMs draw their current
+  over M5 from the M6 straps on either side, up to 16 um away. In the
+  slice, the SRAM grid's M5 straps are 0.504 um wide, and every core M5
+  strap that crosses a band is 0.6 um wide over its whole length, except
+  within 4 um of the core's sides, where the pins are (M5 allows only
+  rectangles, so a strap cannot be wide in the band alone). The straps
+  over the logic between the SRAM rows are 0.312 um wide.
+- The spine keeps M6 free at the bands' heights too, so its cells there
+  are fed over M5: the spine's M5 straps are 0.408 um wide, with the rail
+  vias held to three columns.
+- The outer slices' history SRAMs lie at the die's west and east edges,
+  beyond the outer bump columns: two VDD and VSS pairs of M9 straps run
+  along each of those edges and join M8 at every crossing.
+- Below the first bump row the die's south edge is fed from the north
+  alone, and where the spine's south end meets ``u_slice1`` it lies midway
+  between two VDD bumps of that row. From the core's south edge to just
+  past the first bump row the M8 straps are 1.8 um wide at a 6 um pitch,
+  0.3 of the height for each rail against 0.16 above, within M8's maximum
+  width of 2 um; the 10 um pattern above starts 2 um clear of them. M8
+  carries no signal.
+- The slice's clock root and branch buffers (those that drive other
+  buffers) that land in a reserved band move just outside it, under the M6
+  straps on the nearer side, and the tree stage fails if one lies in a
+  band after legalization or repair. They drive a few buffers over long
+  wires, so a few micrometres more wire costs them little; leaf buffers
+  stay by their registers.
 
-Three causes lie under them. Under a band the slice's cells and SRAMs
-draw their current over M5 from the M6 straps on either side, up to 16 um
-away. The spine keeps M6 free at the bands' heights too, so its cells
-there are fed the same way, over M5 straps that were 0.12 um wide. And
-the history SRAMs of the outer slices lie at the die's west and east
-edges, beyond the outer bump columns, where the nearest M9 straps of
-their rail ran under those columns.
+The grid is denser only where a square stood near the bar. Wider and
+denser M8 and M9 over the whole die lower every pin, the medians with
+them, so that more squares stand at twice the median.
 
-Each cause got its own change, in the flow scripts:
+Two rules of the deck shape the slice grid's via pads onto the SRAMs' M4
+supply strips. A pad lies inside its strip at 72 nm high, an odd multiple
+of M4's 24 nm minimum width, so that it is a legal
+shape whether or not the memory's metal is drawn under it. Over the SRAMs
+turned with their pins to the east the grid's straps are mirrored, so
+that no pad reaches the end of a strip beside the pins. Beside the pins
+on the slice's east edge its route stage keeps the slice's own M4 wires
+0.3 um off the edge, and the abstract's M4 obstructions stop 0.3 um from
+the edge there, so that the top's wires at the pins see no false
+obstruction.
 
-- slice: the SRAM grid's M5 straps 0.504 um wide (0.216 before), and
-  every core M5 strap that crosses a band 0.6 um wide over its whole
-  length, except within 4 um of the core's sides, where the pins are
-  (M5 allows only rectangles, so a strap cannot be wide in the band
-  alone). The straps over the logic between the SRAM rows keep 0.312 um;
-- slice: the route stage keeps the slice's own M4 wires 0.3 um off the
-  east edge beside the pins, and the abstract's M4 obstructions stop
-  0.3 um from the edge there, so that the top's wires at the pins see no
-  false obstruction (the changed routing had left end-of-line markers
-  there; run 13's abstract also wrote an obstruction on each pin's track
-  up to the pin, which run 14 took out);
-- top: the spine's M5 straps 0.408 um wide, with the rail vias held to
-  their three columns;
-- top: two VDD and VSS pairs of M9 straps along each of the die's west and
-  east edges, which join M8 at every crossing.
-
-No clock buffer was moved. With the M5 straps widened the tree builder
-made smaller leaf clusters (399 buffers, 278 before) at a lower clock
-power (3.12 against 3.20 mW a slice). Wider and denser M8 and M9 over the
-whole die were tried and taken back: they lowered every pin, the medians
-with them, so more squares stood at twice the median, and with 2 um M9
-straps the grid generator left out a VDD strap under every bump column.
-
-On run 13's map the worst drop is 5.66 mV on VDD and 5.99 mV
-on VSS, against 6.97 and 7.50 mV. Seven of the ten spots are under twice
-the median of their rail and level. H1, H3 and H4 at the line buffer are
-not (2.11, 2.09 and 2.00 times), and the map holds five hot spots: four
-in the squares of H1 (two), H3 and H4, where the tree now has a branch
-buffer (``clkbuf_4_10__f_clk``) under the south band beside the line
-buffer, and one at the spine's southern edge just below H6 (2.03 times).
-Run 13 gives each spot before and after, with maps on one scale.
-
-Run 14 spread the clock buffers. After the tree is built, each of the
-slice's root and branch buffers (those that drive other buffers) that
-lies in a reserved band moves just outside it, under the M6 straps on
-the nearer side, and the tree stage fails if one lies in a band after
-legalization or repair. These buffers drive a few buffers over long
-wires, so a few micrometres more wire costs them little, while a leaf
-buffer stays by its registers. In run 14's build seven of 54 moved, by up
-to 15 um; skew over all sinks is 25.0 ps at sign-off. The same run
-mirrored the SRAM grid's straps over the SRAMs turned with their pins to
-the east, so that no via pad reaches the end of a supply strip beside the
-pins (a spacing error of run 13's top).
-
-On run 14's map (release 1.0) the worst drop is 5.34 mV on VDD and 5.89 mV
-on VSS, and no square stands at twice the median of its rail and level:
-the worst are at 1.98 times (VDD, the slices: history SRAM bank 0 of
-``u_slice3`` at the die's east edge), 1.97 times (VDD, the top: the root
-clock buffer at the spine's southern edge) and 1.91 times (VSS). Every
-spot of run 12 and of run 13 is under the bar, some by thin margins (H2
-of run 12 at 1.98 times, H5 of run 13 at 1.97 times). Run 14 gives each spot
-before and after, with maps on one scale.
-
-Release 1.1 (run 16) changed only the height of the slice grid's via pads
-onto the SRAM strips: 72 nm, an odd multiple of M4's 24 nm minimum width,
-inside the 96 nm strip, with the same cuts, so that each pad is a legal
-shape whether or not the memory's metal is drawn under it. The slice
-placed anew with it, and so did the top. On its map the worst drop is 5.41 mV on VDD and 5.88 mV on VSS, and
-two squares on VDD stand at twice the median again, both where the
-spine's south end meets ``u_slice1``'s east edge, midway between the
-south row's VDD bumps: the slice's output buffers under the south band
-(2.00 times, 5.41 mV; 1.96 times in run 14) and the top's clock and
-write-master cells (2.08 times, 5.27 mV; 1.97 times in run 14). Run 16's
-record gives the squares nearest the bar in both runs, with maps. The top
-laid out again in run 17 leaves three squares there: the slice's output
-buffers at 2.03 times (5.49 mV) and the top's clock and write-master
-cells at 2.10 and 2.03 times (5.36 and 5.17 mV).
+On run 18's map (the build of commit a311d8f) no square stands at twice
+the median of its rail and level. The highest stand at 1.86 times on VDD
+(the slices: ``u_slice3``'s history bank 0 at the die's south-east
+corner) and 1.93 times on VSS (the slices: an SRAM clock buffer of
+``u_slice6`` at the die's north edge); no square of the top's cells
+reaches 1.8 times. Run 18's record
+gives run 17's three hot spots before and after the M8 strip, on one
+scale (``doc/images/hot_spots_run18``).
 
 Testbench memory model
 ----------------------

@@ -192,3 +192,16 @@ checker's markers. Area is the standard-cell area without fill.
      - 0 (router, after the route stage's keep-out rounds and the ECO
        stage's one round); 0 at sign-off
      - slice 6,919 um2, top 9,863 um2
+   * - 18 denser M8 at the die's south edge
+     - slice and top, a311d8f
+     - the top's M8 straps 1.8 um at a 6 um pitch from the south edge to
+       the first bump row; make signoff from a clean checkout (slice PASS,
+       top PASS), more DRC draws a level; flat checks (no hot spot, 1.93
+       times the median at most)
+     - +43.5 ps slice, +114.9 ps top (sign-off); +37.7 ps flat
+     - 0
+     - +12.3 / +12.1 ps slice, +42.6 / +14.3 ps top; +37.8 / +12.4 ps flat
+     - 0
+     - 0 (router, after the route stage's keep-out rounds; the ECO
+       stage's router left none); 0 at sign-off
+     - slice 6,919 um2, top 9,640 um2

@@ -22,17 +22,17 @@ dcmp_top,bench_mix_bytes_per_cycle,25.37
 dcmp_top,bench_virus_from_ns,2019.4
 dcmp_top,bench_virus_to_ns,15731.6
 dcmp_top,bench_virus_window_cycles,11660
-dcmp_top,cell_area_um2,9862.96
+dcmp_top,cell_area_um2,9639.48
 dcmp_top,core_area_um2,240217
 dcmp_top,die_area_um2,242381
 dcmp_top,excepted_endpoints,30784
 dcmp_top,exceptions,18
-dcmp_top,hold_slack_ns,0.015026
+dcmp_top,hold_slack_ns,0.014291
 dcmp_top,max_delays_ns,20.584
 dcmp_top,multicycles,15
 dcmp_top,period_ns,1.176
-dcmp_top,power_mw,195.263
-dcmp_top,setup_slack_ns,0.084306
+dcmp_top,power_mw,195.18
+dcmp_top,setup_slack_ns,0.114854
 dcmp_top,synth_cells,31531
 dcmp_top,timed_endpoints,67911
-dcmp_top,wire_length_um,1.07773e+06
+dcmp_top,wire_length_um,1.06844e+06
