@@ -208,3 +208,6 @@ What was not run
   on its own build).
 - The folded bench runs in the four-state simulator (as in run 17).
 
+
+The CI run (``.ci/run`` on a clean clone) passed 10 of 10 steps on the
+record's commit 01a8344 (777 s).
